@@ -33,13 +33,14 @@ xprop:
 	sh scripts/xprop_reset.sh
 
 seq-sim:
-	sh scripts/seq_sim.sh
+	NETLIST=final sh scripts/seq_sim.sh
 
 flat-timing:
 	sh scripts/flat_timing.sh
 
-CMB_FINAL_V = build/flow/camogli_cmb/results/ihp-sg13g2/camogli_cmb/base/6_final.v
-EQ_FINAL_V = build/flow/camogli_eq/results/ihp-sg13g2/camogli_eq/base/6_final.v
+# the final netlists are those of the ECO stage
+CMB_FINAL_V = build/flow/camogli_cmb/results/ihp-sg13g2/camogli_cmb/eco/6_final.v
+EQ_FINAL_V = build/flow/camogli_eq/results/ihp-sg13g2/camogli_eq/eco/6_final.v
 scan-flush:
 	$(PYTHON) scripts/scan_flush.py camogli_cmb $(CMB_FINAL_V) --work build/verif/flush_cmb
 	$(PYTHON) scripts/scan_flush.py camogli_eq $(EQ_FINAL_V) --block $(CMB_FINAL_V) --work build/verif/flush_eq

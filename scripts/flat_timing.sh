@@ -32,9 +32,13 @@ for mode in func cmb_off shift; do
       continue
     fi
     echo "$line"
-    # a read that only warns is still a failed read
-    if grep -q '^Warning\|^Error' $log; then
-      grep '^Warning\|^Error' $log | head -5
+    # a read that only warns is still a failed read, except for the SPEF's pins of the antenna diodes,
+    # which are physical-only cells that the final netlists leave out (a diode's input, no timing arc)
+    diode='^Warning 16\(48\|50\): .* \(instance ANTENNA_[0-9]*:A\|net ANTENNA_[0-9]*\) not found\.$'
+    diodes=$(grep -c "$diode" $log)
+    [ "$diodes" -gt 0 ] && echo "  $diodes SPEF references to antenna diodes left out (not in the netlists)"
+    if grep '^Warning\|^Error' $log | grep -qv "$diode"; then
+      grep '^Warning\|^Error' $log | grep -v "$diode" | head -5
       failed=$((failed + 1))
     fi
     grep -q '^FLAT TIMING PASS' $log || failed=$((failed + 1))

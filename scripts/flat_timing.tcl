@@ -34,14 +34,18 @@ if {$parasitics eq "none"} {
 # Files
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set sram $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
-set top_results build/flow/camogli_eq/results/ihp-sg13g2/camogli_eq/base
-set cmb_results build/flow/camogli_cmb/results/ihp-sg13g2/camogli_cmb/base
-set netlist_name [expr {$stage eq "final" ? "6_final.v" : "1_2_yosys.v"}]
-set top_netlist [setting TOP_NETLIST $top_results/$netlist_name]
-set cmb_netlist [setting CMB_NETLIST $cmb_results/$netlist_name]
-set top_spef [setting TOP_SPEF $top_results/6_final.spef]
-set cmb_spef [setting CMB_SPEF $cmb_results/6_final.spef]
 set corner_name [dict get {slow slow_1p08V_125C fast fast_1p32V_m40C} $corner]
+# The final netlists and each corner's parasitics are those that the whole sign-off run of each level
+# exported and extracted from its final database (build/signoff/LEVEL)
+if {$stage eq "final"} {
+  set top_netlist [setting TOP_NETLIST build/signoff/camogli_eq/layout/final.v]
+  set cmb_netlist [setting CMB_NETLIST build/signoff/camogli_cmb/layout/final.v]
+} else {
+  set top_netlist [setting TOP_NETLIST build/flow/camogli_eq/results/ihp-sg13g2/camogli_eq/base/1_2_yosys.v]
+  set cmb_netlist [setting CMB_NETLIST build/flow/camogli_cmb/results/ihp-sg13g2/camogli_cmb/base/1_2_yosys.v]
+}
+set top_spef [setting TOP_SPEF build/signoff/camogli_eq/parasitics/$corner_name.spef]
+set cmb_spef [setting CMB_SPEF build/signoff/camogli_cmb/parasitics/$corner_name.spef]
 set sram_corner [dict get {slow slow_1p08V_125C fast fast_1p32V_m55C} $corner]
 set libraries [list $platform/lib/sg13g2_stdcell_$corner_name.lib]
 foreach macro {RM_IHPSG13_1P_256x48_c2_bm_bist RM_IHPSG13_1P_256x16_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist

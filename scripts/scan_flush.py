@@ -120,7 +120,7 @@ def cell_ports(models):
 
 
 def flop_clocks(module, library):
-    """Clock port of every scan flop of a module, traced through buffers and clock gates."""
+    """Clock port of every scan flop of a module, traced through buffers, delay cells and clock gates."""
     drivers = {}
     for cell, instance, pins in module["cells"]:
         for pin, net in pins.items():
@@ -141,7 +141,8 @@ def flop_clocks(module, library):
             if net not in drivers:
                 raise Failure(f"{instance}: clock net {net} has no driver")
             driver, name, driver_pins = drivers[net]
-            if driver.startswith("sg13g2_buf_"):
+            if driver.startswith(("sg13g2_buf_", "sg13g2_dlygate")):
+                # buffers and the clock tree's delay cells pass the clock on unchanged
                 net = driver_pins["A"]
             elif "lgcp" in driver:
                 net = driver_pins["CLK"]

@@ -16,13 +16,14 @@ fail() {
   exit 1
 }
 
+# the final netlists are those of the ECO stage
 case $NETLIST in
-  synth) NAME=1_2_yosys.v ;;
-  final) NAME=6_final.v ;;
+  synth) NAME=1_2_yosys.v VARIANT=base ;;
+  final) NAME=6_final.v VARIANT=eco ;;
   *) fail "NETLIST must be synth or final" ;;
 esac
-TOP_NETLIST=$FLOW/camogli_eq/results/ihp-sg13g2/camogli_eq/base/$NAME
-CMB_NETLIST=$FLOW/camogli_cmb/results/ihp-sg13g2/camogli_cmb/base/$NAME
+TOP_NETLIST=$FLOW/camogli_eq/results/ihp-sg13g2/camogli_eq/$VARIANT/$NAME
+CMB_NETLIST=$FLOW/camogli_cmb/results/ihp-sg13g2/camogli_cmb/$VARIANT/$NAME
 
 rm -rf $BUILD
 mkdir -p $BUILD || fail "cannot create $BUILD"

@@ -227,13 +227,15 @@ module seq_tb;
   task automatic check_x(input string when);
     if (!x_armed)
       return;
-    // Icarus 13 gives $isunknown of a concatenation as 1, so reduction XOR is used instead
+    // Icarus 13 gives $isunknown of a concatenation as 1, so reduction XOR is used instead.
+    // scan_out is left out: the interface defines it in shift only, and in functional use it carries
+    // the last register of each chain, in the partition an SRAM capture register with no reset, which
+    // is unknown after power-up until the first read.
     if ((^{s_axis_tready, m_axis_tdata, m_axis_tuser, m_axis_tlast, m_axis_tvalid, s_axil_awready, s_axil_wready,
-           s_axil_bresp, s_axil_bvalid, s_axil_arready, s_axil_rdata, s_axil_rresp, s_axil_rvalid, cmb_pwr_en,
-           scan_out}) === 1'bx) begin
-      fail($sformatf("unknown output %s: tready %b tvalid %b tlast %b tdata %h tuser %h axil %b%b%b%b%b %h cmb_pwr_en %b scan_out %b",
+           s_axil_bresp, s_axil_bvalid, s_axil_arready, s_axil_rdata, s_axil_rresp, s_axil_rvalid, cmb_pwr_en}) === 1'bx) begin
+      fail($sformatf("unknown output %s: tready %b tvalid %b tlast %b tdata %h tuser %h axil %b%b%b%b%b %h cmb_pwr_en %b",
                      when, s_axis_tready, m_axis_tvalid, m_axis_tlast, m_axis_tdata, m_axis_tuser, s_axil_awready,
-                     s_axil_wready, s_axil_bvalid, s_axil_arready, s_axil_rvalid, s_axil_rdata, cmb_pwr_en, scan_out));
+                     s_axil_wready, s_axil_bvalid, s_axil_arready, s_axil_rvalid, s_axil_rdata, cmb_pwr_en));
       x_reported = 1'b1;
     end
     if (aon_unknown()) begin
