@@ -57,9 +57,39 @@ cmb-route: cmb-grt
 cmb-final: cmb-route
 	$(CMB_FLOW) finish
 
-# One Liberty view a session, so that each corner gets its own clock-to-output
+# ECO on the routed database (flow/eco.tcl), as the flow variant eco: repair on sign-off's extraction
+# of the routed database (its parasitics group, run with -D stage=base), the touched nets routed
+# again, then the flow's own final report and GDS.
+# $(1) flow command, $(2) base results, $(3) eco results, $(4) level, $(5) more settings for sign-off
+ECO_SETUP_MARGIN ?= 0.05
+ECO_DESIGN_MARGIN ?= 10
+ECO_SETUP_BUFFERS ?= 0
+eco_stage = rm -rf $(3) build/so/$(4)_$(ECO_VARIANT)_in && mkdir -p $(3) && \
+  signoff run signoff/$(4).toml --only parasitics -D stage=base $(5) -j 2 --out build/so/$(4)_$(ECO_VARIANT)_in && \
+  cp build/so/$(4)_$(ECO_VARIANT)_in/parasitics/slow_1p08V_125C.spef $(3)/6_0_eco_in.slow.spef && \
+  cp build/so/$(4)_$(ECO_VARIANT)_in/parasitics/fast_1p32V_m40C.spef $(3)/6_0_eco_in.fast.spef && \
+  cp $(2)/6_final.odb $(3)/6_0_eco_in.odb && cp $(2)/6_final.sdc $(3)/6_0_eco_in.sdc && \
+  cp $(2)/6_final.sdc $(3)/6_1_fill.sdc && cp $(2)/6_final.sdc $(3)/6_final.sdc && \
+  $(1) FLOW_VARIANT=$(ECO_VARIANT) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_DESIGN_MARGIN=$(ECO_DESIGN_MARGIN) ECO_SETUP_BUFFERS=$(ECO_SETUP_BUFFERS) && \
+  $(1) FLOW_VARIANT=$(ECO_VARIANT) do-6_report do-gds
+ECO_VARIANT ?= eco
+# the partition's views that the top reads (flow/camogli_eq.mk)
+CMB_VIEW_VARIANT ?= eco
+CMB_ECO = build/flow/camogli_cmb/results/ihp-sg13g2/camogli_cmb/$(ECO_VARIANT)
+EQ_ECO = build/flow/camogli_eq/results/ihp-sg13g2/camogli_eq/$(ECO_VARIANT)
+
+.PHONY: cmb-eco eq-eco
+cmb-eco:
+	$(call eco_stage,$(CMB_FLOW),$(CMB_RESULTS),$(CMB_ECO),camogli_cmb)
+
+eq-eco:
+	$(call eco_stage,$(EQ_FLOW),$(EQ_RESULTS),$(EQ_ECO),camogli_eq,-D cmb_views=$(CMB_VIEW_VARIANT))
+
+# One Liberty view a session, so that each corner gets its own clock-to-output. The final views come
+# from the ECO's database.
+CMB_ABSTRACT_VARIANT ?= eco
 cmb-abstract:
-	for corner in slow typ fast; do $(CMB_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/abstract.tcl \
+	for corner in slow typ fast; do $(CMB_FLOW) FLOW_VARIANT=$(CMB_ABSTRACT_VARIANT) run RUN_SCRIPT=$(CURDIR)/flow/abstract.tcl \
 	  RUN_LOG_NAME_STEM=abstract_$(CMB_ABSTRACT_SOURCE)_$$corner ABSTRACT_SOURCE=$(CMB_ABSTRACT_SOURCE) CORNERS=$$corner || exit 1; done
 
 .PHONY: eq-synth eq-floorplan eq-gp eq-place eq-cts eq-grt eq-route eq-final
@@ -117,8 +147,8 @@ timing:
 .PHONY: ci-flow
 ci-flow:
 	$(MAKE) cmb-place
-	$(MAKE) cmb-abstract CMB_ABSTRACT_SOURCE=3_place
-	$(MAKE) eq-gp
+	$(MAKE) cmb-abstract CMB_ABSTRACT_SOURCE=3_place CMB_ABSTRACT_VARIANT=base
+	$(MAKE) eq-gp CMB_VIEW_VARIANT=base
 	$(MAKE) check-floorplan STAGE=place CHECK_FLOORPLAN_ARGS="--level camogli_cmb"
 	$(MAKE) check-floorplan STAGE=gp CHECK_FLOORPLAN_ARGS="--level camogli_eq"
 
@@ -179,6 +209,30 @@ pictures:
 	$(PYTHON) scripts/ir_png.py $(EQ_IR)/VDD.voltage.csv --supply 1.2 --out runs/ir_VDD.png
 	$(PYTHON) scripts/ir_png.py $(CMB_SIGNOFF)/ir/VDD_CMB.voltage.csv --supply 1.2 --out runs/ir_VDD_CMB.png
 	$(PYTHON) scripts/ir_png.py $(CMB_SIGNOFF)/ir/VSS.voltage.csv --supply 0 --out runs/ir_VSS.png
+
+# Hand-off views of the block for chip integration (scripts/handoff.py): the top's timing views one
+# corner a session and its LEF abstract, one SDC a sign-off mode, then GDS, netlists and SPEF of both
+# levels, all from the ECO stage, in build/handoff with a MANIFEST
+HANDOFF = build/handoff
+.PHONY: handoff handoff-bad
+handoff:
+	for corner in slow typ fast; do $(EQ_FLOW) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/abstract.tcl \
+	  RUN_LOG_NAME_STEM=abstract_6_final_$$corner ABSTRACT_SOURCE=6_final CORNERS=$$corner || exit 1; done
+	for mode in func cmb_off shift; do $(EQ_FLOW) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/handoff_sdc.tcl \
+	  RUN_LOG_NAME_STEM=handoff_sdc_$$mode HANDOFF_MODE=$$mode HANDOFF_SDC_OUT=$(CURDIR)/$(EQ_ECO)/handoff_$$mode.sdc || exit 1; done
+	$(PYTHON) scripts/handoff.py --out $(HANDOFF)
+
+# The hand-off check must reject a top LEF without the top's supply pins (the partition's has no VDD)
+handoff-bad:
+	! $(PYTHON) scripts/handoff.py --out build/handoff_bad --top-lef $(CMB_ECO)/camogli_cmb.lef > build/handoff_bad.log 2>&1
+	cat build/handoff_bad.log
+	grep -q "HANDOFF FAIL: .*no MACRO camogli_eq" build/handoff_bad.log
+
+# Every level from a clean checkout to GDS, then the whole sign-off run of each level (recorded in
+# runs/signoff.csv), the hand-off views and the project's own checks (scripts/make_signoff.sh)
+.PHONY: signoff
+signoff:
+	bash scripts/make_signoff.sh
 
 .PHONY: clean-flow
 clean-flow:

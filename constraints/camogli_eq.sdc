@@ -53,8 +53,11 @@ if {$sdc_mode eq "cmb_off"} {
   set_case_analysis 0 [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ sg13g2_*df*" *power_seq*clk_en*] -filter "direction == output"]
 }
 
-# Drivers, loads and derates
-set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+# Drivers, loads and derates. The hand-off timing views are written without the driving cell
+# (flow/abstract.tcl sets sdc_views), since write_timing_model counts it into every arc.
+if {![info exists sdc_views]} {
+  set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+}
 set_load 0.020 [all_outputs]
 set_timing_derate -early 0.95 -cell_delay
 set_timing_derate -late 1.05 -cell_delay

@@ -309,6 +309,31 @@ meet the clk registers, since the SDC allows only 100 ps between the two at the 
 SRAM that ends up more than a delay cell ahead of its registers is delayed too, so that its
 input paths don't lose more than they must.
 
+ECO stage
+---------
+
+Repair at global route times each net on the global router's path, and the detailed router
+takes some nets of the partition much further, round the SRAM columns, so the routed
+partition missed setup by 1.42 ns with 60 pins over the slew limit (run 09). Each level
+therefore ends with an ECO stage on its routed database (``make cmb-eco``, ``make eq-eco``,
+``flow/eco.tcl``), written as the flow variant ``eco``:
+
+- ``signoff run --only parasitics -D stage=base`` extracts the routed database as sign-off
+  does, a SPEF a corner, and the stage reads them, so that it starts from sign-off's own
+  figures (the flow's final report extracts with other via resistances and read 0.7 ns
+  less of the miss);
+- placement is named as the source of estimates, so that the nets that the repairs make
+  are estimated from placement while every other net keeps its extracted parasitics;
+- ``repair_design`` twice with a 10% margin, setup repair by sizing and pin swaps only
+  (``ECO_SETUP_BUFFERS=1`` allows buffers too), hold repair with the flow's margin;
+- only new and resized cells are legalized, every other cell locked; the wires of every
+  net whose pins changed or whose cells moved are taken up, and global and detailed
+  routing run again incrementally, with antenna repair, then fill;
+- the flow's own final report and GDS steps then run on the result.
+
+The partition's views for the top are written from the ECO stage's database, and sign-off
+reads both levels' ECO databases.
+
 Port budgets
 ------------
 

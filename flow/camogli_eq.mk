@@ -7,8 +7,10 @@ export VERILOG_FILES = $(CAMOGLI_RTL_EQ)
 export SDC_FILE = $(CAMOGLI_ROOT)/constraints/camogli_eq.sdc
 export CORE_WIDTH = $(CAMOGLI_WIDTH)
 
-# The partition's abstract: its LEF, and one Liberty view a corner written in sessions of their own
-CMB_RESULTS = $(CAMOGLI_ROOT)/build/flow/camogli_cmb/results/ihp-sg13g2/camogli_cmb/base
+# The partition's abstract (its LEF, and one Liberty view a corner written in sessions of their own):
+# from its ECO stage, or from its placed database in CI
+CMB_VIEW_VARIANT ?= eco
+CMB_RESULTS = $(CAMOGLI_ROOT)/build/flow/camogli_cmb/results/ihp-sg13g2/camogli_cmb/$(CMB_VIEW_VARIANT)
 export ADDITIONAL_LEFS += $(CMB_RESULTS)/camogli_cmb.lef
 export ADDITIONAL_SLOW_LIBS += $(CMB_RESULTS)/camogli_cmb_slow.lib
 export ADDITIONAL_FAST_LIBS += $(CMB_RESULTS)/camogli_cmb_fast.lib

@@ -1,14 +1,132 @@
-# ECO round on a routed database: reads the sign-off parasitics, repairs, and routes the touched nets
-# again. The edits go between the two global_route calls.
-read_spef -corner slow $::env(ECO_SPEF_SLOW)
-read_spef -corner fast $::env(ECO_SPEF_FAST)
+# ECO stage on the routed database: timing and design rules repaired on sign-off's extracted parasitics,
+# the touched nets routed again, fill put back. The result is 6_1_fill.odb of the eco
+# variant, which the flow's final report and GDS steps then take as usual.
+#
+# The detailed router takes some nets far round the SRAM columns where global routing had them
+# short, so the repairs at global route never see their real load (run 09). Here they do.
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 6_0_eco_in.odb 6_0_eco_in.sdc
+set_propagated_clock [all_clocks]
+# Sign-off's own extraction of the routed database, a SPEF a corner. Placement is then named as the
+# source of estimates, so that the nets that the repairs make or change are estimated from placement
+# while every other net keeps its extracted parasitics. (Estimates made before the SPEF is read stop
+# repair_design with EST-0104; with no source named, new nets get no wire at all, EST-0027.)
+read_spef -corner slow $::env(RESULTS_DIR)/6_0_eco_in.slow.spef
+read_spef -corner fast $::env(RESULTS_DIR)/6_0_eco_in.fast.spef
+est::set_parasitics_src placement
+
+set block [ord::get_db_block]
+
+proc eco_figures {when} {
+  utl::report [format "ECO %s: setup WNS %s ns, TNS %s ns; hold WNS %s ns; slew %d, capacitance %d pins over" \
+    $when [sta::format_time [sta::worst_slack_cmd max] 3] [sta::format_time [sta::total_negative_slack_cmd max] 3] \
+    [sta::format_time [sta::worst_slack_cmd min] 3] \
+    [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
+}
+
+# Where each instance stands and what each net joins, to find what the repairs change
+proc snapshot {} {
+  set places {}
+  set joins {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set places [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+  }
+  foreach net [[ord::get_db_block] getNets] {
+    set pins {}
+    foreach iterm [$net getITerms] {
+      lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }
+    dict set joins [$net getName] [lsort $pins]
+  }
+  return [list $places $joins]
+}
+
+eco_figures "before"
 remove_fillers
+lassign [snapshot] places_before joins_before
+
 global_route -start_incremental
+# The margins allow for the routes of new nets, which are estimated on straight lines here
+# A second round takes the nets that the first one made
+repair_design -verbose -slew_margin $::env(ECO_DESIGN_MARGIN) -cap_margin $::env(ECO_DESIGN_MARGIN)
+eco_figures "after repair_design"
+repair_design -verbose -slew_margin $::env(ECO_DESIGN_MARGIN) -cap_margin $::env(ECO_DESIGN_MARGIN)
+eco_figures "after the second repair_design"
+# Setup by sizing and pin swaps only, unless ECO_SETUP_BUFFERS is 1: a new or merged net is timed on
+# a straight-line estimate, and the detailed router may take it round the SRAM columns (run 11)
+if {[env_var_equals ECO_SETUP_BUFFERS 1]} {
+  repair_timing -setup -verbose -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100
+} else {
+  repair_timing -setup -verbose -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 \
+    -skip_buffering -skip_gate_cloning -skip_buffer_removal
+}
+eco_figures "after setup repair"
+repair_timing -hold -verbose -hold_margin $::env(HOLD_SLACK_MARGIN)
+eco_figures "after hold repair"
 
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
-
+# Only new and resized cells move: every other cell is locked while they are legalized
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $places_before $name] && [$inst getPlacementStatus] eq "PLACED"
+      && [lindex [dict get $places_before $name] 0] eq [[$inst getMaster] getName]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
 detailed_placement
-global_route -end_incremental
-detailed_route
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+
+# Wires of every net whose pins changed or whose cells moved or changed are taken up
+lassign [snapshot] places_after joins_after
+set moved {}
+dict for {name place} $places_after {
+  if {![dict exists $places_before $name] || [dict get $places_before $name] ne $place} {
+    dict set moved $name 1
+  }
+}
+set rerouted 0
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set name [$net getName]
+  set touched [expr {![dict exists $joins_before $name] || [dict get $joins_before $name] ne [dict get $joins_after $name]}]
+  if {!$touched} {
+    foreach iterm [$net getITerms] {
+      if {[dict exists $moved [[$iterm getInst] getName]]} {
+        set touched 1
+        break
+      }
+    }
+  }
+  if {$touched} {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+    incr rerouted
+  }
+}
+utl::report "ECO: [dict size $moved] cells new, moved or resized, $rerouted nets to route again"
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
+
+set route_args [list -output_drc $::env(REPORTS_DIR)/6_0_eco_drc.rpt -verbose 1]
+if {[env_var_exists_and_non_empty DETAILED_ROUTE_END_ITERATION]} {
+  lappend route_args -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)
+}
+detailed_route {*}$route_args
+for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
+  repair_antennas
+  detailed_route {*}$route_args
+}
+check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
+if {![design_is_routed]} {
+  utl::error FLW 9210 "ECO: the design has unrouted nets."
+}
+
 filler_placement $::env(FILL_CELLS)
 global_connect
+orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb

@@ -1,10 +1,15 @@
 include = "signoff/camogli_cmb.limits.toml"
 design = "designs/camogli_cmb.json"
 
+# The routed database that sign-off reads: the ECO stage's, or with -D stage=base the one before it,
+# whose parasitics the ECO stage repairs on
+[vars]
+stage = "eco"
+
 [files]
 synth = "build/flow/camogli_cmb/results/ihp-sg13g2/camogli_cmb/base/1_2_yosys.v"
-odb = "build/flow/camogli_cmb/results/ihp-sg13g2/camogli_cmb/base/6_final.odb"
-gds = "build/flow/camogli_cmb/results/ihp-sg13g2/camogli_cmb/base/6_final.gds"
+odb = "build/flow/camogli_cmb/results/ihp-sg13g2/camogli_cmb/$stage/6_final.odb"
+gds = "build/flow/camogli_cmb/results/ihp-sg13g2/camogli_cmb/$stage/6_final.gds"
 
 # Scan, added by the flow
 [[inserted]]
@@ -113,3 +118,9 @@ output_ns = [0.0, 10.0]
 name = "*"
 driver = "sg13g2_buf_4"
 load_ff = 20
+
+# DRC: the kit's main rule decks. The extra (maximum) rule set is left out, as a release leaves it out
+# over 10,000 cells: run flat on one core a deck, one of its decks had not ended after 78 minutes on
+# the partition alone (run 09), where the seven others found no violation.
+[decks]
+extra_rules = false

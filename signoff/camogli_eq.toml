@@ -1,10 +1,17 @@
 include = "signoff/camogli_eq.limits.toml"
 design = "design.json"
 
+# The routed database that sign-off reads: the ECO stage's, or with -D stage=base the one before it,
+# whose parasitics the ECO stage repairs on
+[vars]
+stage = "eco"
+# the partition's views: those of its ECO stage
+cmb_views = "eco"
+
 [files]
 synth = "build/flow/camogli_eq/results/ihp-sg13g2/camogli_eq/base/1_2_yosys.v"
-odb = "build/flow/camogli_eq/results/ihp-sg13g2/camogli_eq/base/6_final.odb"
-gds = "build/flow/camogli_eq/results/ihp-sg13g2/camogli_eq/base/6_final.gds"
+odb = "build/flow/camogli_eq/results/ihp-sg13g2/camogli_eq/$stage/6_final.odb"
+gds = "build/flow/camogli_eq/results/ihp-sg13g2/camogli_eq/$stage/6_final.gds"
 
 # Scan, added by the flow
 [[inserted]]
@@ -52,9 +59,9 @@ name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 
 [[macro]]
 name = "camogli_cmb"
-lef = "build/flow/camogli_cmb/results/ihp-sg13g2/camogli_cmb/base/camogli_cmb.lef"
-gds = "build/flow/camogli_cmb/results/ihp-sg13g2/camogli_cmb/base/6_final.gds"
-lib = { slow = "build/flow/camogli_cmb/results/ihp-sg13g2/camogli_cmb/base/camogli_cmb_slow.lib", typical = "build/flow/camogli_cmb/results/ihp-sg13g2/camogli_cmb/base/camogli_cmb_typ.lib", fast = "build/flow/camogli_cmb/results/ihp-sg13g2/camogli_cmb/base/camogli_cmb_fast.lib" }
+lef = "build/flow/camogli_cmb/results/ihp-sg13g2/camogli_cmb/$cmb_views/camogli_cmb.lef"
+gds = "build/flow/camogli_cmb/results/ihp-sg13g2/camogli_cmb/$cmb_views/6_final.gds"
+lib = { slow = "build/flow/camogli_cmb/results/ihp-sg13g2/camogli_cmb/$cmb_views/camogli_cmb_slow.lib", typical = "build/flow/camogli_cmb/results/ihp-sg13g2/camogli_cmb/$cmb_views/camogli_cmb_typ.lib", fast = "build/flow/camogli_cmb/results/ihp-sg13g2/camogli_cmb/$cmb_views/camogli_cmb_fast.lib" }
 
 # Chip taps (flow/taps.tcl), each at mid-height on its TopMetal1 strap: VDD at 10 and 30% of the die
 # (those over the partition have no VDD below them), ground beside every VDD tap, VDD_CMB at 47.5,
@@ -144,3 +151,9 @@ name = "s_axil_*"
 modes = ["shift"]
 input_ns = [0.0, 8.3]
 output_ns = [0.0, 8.3]
+
+# DRC: the kit's main rule decks. The extra (maximum) rule set is left out, as a release leaves it out
+# over 10,000 cells: run flat on one core a deck, one of its decks had not ended after 78 minutes on
+# the partition alone (run 09), where the seven others found no violation.
+[decks]
+extra_rules = false

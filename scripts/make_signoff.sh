@@ -1,0 +1,53 @@
+#!/bin/bash
+# make signoff: both levels from RTL to GDS through the ECO stage, the whole sign-off run of each level
+# (recorded in runs/signoff.csv), the hand-off views and the project's own checks. A flow stage that
+# fails stops the run; a sign-off verdict or a check that fails is counted, and the rest goes on.
+# The partition's sign-off runs while the top is built. Ends with the verdicts and a count.
+set -u
+cd "$(dirname "$0")/.."
+JOBS=${SIGNOFF_JOBS:-6}
+mkdir -p build
+LOGS=build/make_signoff
+rm -rf $LOGS && mkdir -p $LOGS
+
+failed=""
+stage() {
+  local name=$1
+  shift
+  local start=$SECONDS
+  echo "=== $name ($(date -u +%H:%M))"
+  if "$@" > $LOGS/$name.log 2>&1; then
+    echo "=== $name: done ($((SECONDS - start)) s)"
+    return 0
+  fi
+  echo "=== $name: FAILED ($((SECONDS - start)) s), log $LOGS/$name.log"
+  tail -n 20 $LOGS/$name.log
+  failed="$failed $name"
+  return 1
+}
+verdict() {
+  grep -h '^SIGNOFF ' "$1" | tail -n 1
+}
+
+stage cmb-flow make --no-print-directory cmb-final || exit 1
+stage cmb-eco make --no-print-directory cmb-eco || exit 1
+stage cmb-abstract make --no-print-directory cmb-abstract || exit 1
+
+stage cmb-signoff signoff run signoff/camogli_cmb.toml -j $JOBS --record &
+cmb_signoff=$!
+stage eq-flow make --no-print-directory eq-final && stage eq-eco make --no-print-directory eq-eco
+eq_built=$?
+wait $cmb_signoff || failed="$failed cmb-signoff"
+echo "camogli_cmb: $(verdict $LOGS/cmb-signoff.log)"
+[ $eq_built -eq 0 ] || { echo "make signoff: the top did not reach GDS"; exit 1; }
+
+stage eq-signoff signoff run signoff/camogli_eq.toml -j $JOBS --record
+echo "camogli_eq: $(verdict $LOGS/eq-signoff.log)"
+stage handoff make --no-print-directory handoff
+for check in upf-check xprop seq-sim scan-flush flat-timing; do
+  stage $check make --no-print-directory $check
+done
+
+echo "verdicts: camogli_cmb $(verdict $LOGS/cmb-signoff.log | cut -d' ' -f2), camogli_eq $(verdict $LOGS/eq-signoff.log | cut -d' ' -f2)"
+[ -n "$failed" ] && echo "failed:$failed"
+[ -z "$failed" ]
