@@ -153,12 +153,14 @@ ci-flow:
 	$(MAKE) check-floorplan STAGE=gp CHECK_FLOORPLAN_ARGS="--level camogli_eq"
 
 # Early sign-off of both levels' constraints and taps, by default on the databases that CI builds
+# and the partition's views from its placed database
 CMB_EARLY_ODB ?= $(CMB_RESULTS)/2_floorplan.odb
 EQ_EARLY_ODB ?= $(EQ_RESULTS)/3_3_place_gp.odb
 .PHONY: signoff-early
+EARLY_CMB_VIEWS ?= base
 signoff-early:
 	signoff run signoff/camogli_cmb.toml --early $(CMB_EARLY_ODB)
-	signoff run signoff/camogli_eq.toml --early $(EQ_EARLY_ODB)
+	signoff run signoff/camogli_eq.toml --early $(EQ_EARLY_ODB) -D cmb_views=$(EARLY_CMB_VIEWS)
 
 # Floorplan targets held against the placed (or floorplanned) databases of both levels
 STAGE ?= place
