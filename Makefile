@@ -218,11 +218,11 @@ pictures:
 HANDOFF = build/handoff
 .PHONY: handoff handoff-bad
 handoff:
-	for corner in slow typ fast; do $(EQ_FLOW) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/abstract.tcl \
+	for corner in slow typ fast; do $(EQ_FLOW) FLOW_VARIANT=$(ECO_VARIANT) run RUN_SCRIPT=$(CURDIR)/flow/abstract.tcl \
 	  RUN_LOG_NAME_STEM=abstract_6_final_$$corner ABSTRACT_SOURCE=6_final CORNERS=$$corner || exit 1; done
-	for mode in func cmb_off shift; do $(EQ_FLOW) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/handoff_sdc.tcl \
+	for mode in func cmb_off shift; do $(EQ_FLOW) FLOW_VARIANT=$(ECO_VARIANT) run RUN_SCRIPT=$(CURDIR)/flow/handoff_sdc.tcl \
 	  RUN_LOG_NAME_STEM=handoff_sdc_$$mode HANDOFF_MODE=$$mode HANDOFF_SDC_OUT=$(CURDIR)/$(EQ_ECO)/handoff_$$mode.sdc || exit 1; done
-	$(PYTHON) scripts/handoff.py --out $(HANDOFF)
+	$(PYTHON) scripts/handoff.py --out $(HANDOFF) --variant $(ECO_VARIANT) --cmb-variant $(CMB_VIEW_VARIANT)
 
 # The hand-off check must reject a top LEF without the top's supply pins (the partition's has no VDD)
 handoff-bad:

@@ -31,10 +31,10 @@ def results(level, variant="eco"):
     return f"build/flow/{level}/results/ihp-sg13g2/{level}/{variant}"
 
 
-def views(top_lef):
+def views(top_lef, variant, cmb_variant):
     """(source, destination) of every file handed off."""
-    top = results("camogli_eq")
-    cmb = results("camogli_cmb")
+    top = results("camogli_eq", variant)
+    cmb = results("camogli_cmb", cmb_variant)
     files = [
         (f"{top}/6_final.gds", "gds/camogli_eq.gds"),
         (top_lef or f"{top}/camogli_eq.lef", "lef/camogli_eq.lef"),
@@ -89,12 +89,14 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("--out", default="build/handoff")
     parser.add_argument("--top-lef", help="the top's LEF, in place of the flow's (to show the check failing)")
+    parser.add_argument("--variant", default="eco", help="the top's flow variant")
+    parser.add_argument("--cmb-variant", default="eco", help="the partition's flow variant")
     args = parser.parse_args()
     try:
         if os.path.exists(args.out):
             shutil.rmtree(args.out)
         rows = []
-        for source, destination in views(args.top_lef):
+        for source, destination in views(args.top_lef, args.variant, args.cmb_variant):
             if not os.path.isfile(source) or os.path.getsize(source) == 0:
                 raise Failure(f"{source} is missing or empty")
             target = os.path.join(args.out, destination)
