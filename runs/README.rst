@@ -107,3 +107,12 @@ global routing's total, DRC the detailed router's count, area the standard cell 
      - 0
      - 0
      - 811,873 (synthesis)
+   * - `11 <11_cmb_eco.rst>`_ partition ECO on extracted parasitics
+     - 2026-12-25
+     - partition ECO database, sign-off slack and electrical
+     - -0.243 (sign-off)
+     - -5.97
+     - 0.052 (sign-off, fast)
+     - 
+     - 0
+     - 
