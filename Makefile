@@ -188,27 +188,15 @@ check-floorplan-bad:
 utilization:
 	$(PYTHON) scripts/utilization.py
 
-# Pictures for the run records: the top's layout from its latest database, the drop maps of its VDD
-# and of the partition's supplies (the latter from the partition's sign-off run)
+# Pictures for the run records: the top's layout from its ECO stage's GDS, and the static drop maps
+# of the whole sign-off runs, the top's VDD and the partition's VDD_CMB and VSS
 KLAYOUT_PYTHON ?= $(PYTHON_EXE)
-CMB_SIGNOFF ?= build/so/camogli_cmb_full
-EQ_PICTURE_SOURCE ?= 6_final
-EQ_IR = build/flow/camogli_eq/ir
+CMB_SIGNOFF ?= build/signoff/camogli_cmb
+EQ_SIGNOFF ?= build/signoff/camogli_eq
 .PHONY: pictures
 pictures:
-	if [ -e $(EQ_RESULTS)/$(EQ_PICTURE_SOURCE).gds ]; then \
-	  $(KLAYOUT_PYTHON) scripts/layout_png.py $(EQ_RESULTS)/$(EQ_PICTURE_SOURCE).gds --out runs/layout.png; \
-	else \
-	  $(EQ_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/write_def.tcl RUN_LOG_NAME_STEM=write_def \
-	    CHECK_ODB=$(CURDIR)/$(EQ_RESULTS)/$(EQ_PICTURE_SOURCE).odb DEF_FILE=$(CURDIR)/$(EQ_RESULTS)/$(EQ_PICTURE_SOURCE).def && \
-	  $(KLAYOUT_PYTHON) scripts/layout_png.py $(EQ_RESULTS)/$(EQ_PICTURE_SOURCE).def --out runs/layout.png \
-	    $(foreach lef,$(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
-	      $(wildcard $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_*.lef) $(CMB_RESULTS)/camogli_cmb.lef,--lef $(lef)); \
-	fi
-	$(EQ_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/ir_map.tcl RUN_LOG_NAME_STEM=ir_map \
-	  CHECK_ODB=$(CURDIR)/$(EQ_RESULTS)/$(EQ_PICTURE_SOURCE).odb CHECK_SDC=$(CURDIR)/constraints/camogli_eq.func.sdc \
-	  IR_DIR=$(CURDIR)/$(EQ_IR) IR_NETS="VDD 1.2"
-	$(PYTHON) scripts/ir_png.py $(EQ_IR)/VDD.voltage.csv --supply 1.2 --out runs/ir_VDD.png
+	$(KLAYOUT_PYTHON) scripts/layout_png.py $(EQ_ECO)/6_final.gds --out runs/layout.png
+	$(PYTHON) scripts/ir_png.py $(EQ_SIGNOFF)/ir/VDD.voltage.csv --supply 1.2 --out runs/ir_VDD.png
 	$(PYTHON) scripts/ir_png.py $(CMB_SIGNOFF)/ir/VDD_CMB.voltage.csv --supply 1.2 --out runs/ir_VDD_CMB.png
 	$(PYTHON) scripts/ir_png.py $(CMB_SIGNOFF)/ir/VSS.voltage.csv --supply 0 --out runs/ir_VSS.png
 
@@ -224,11 +212,15 @@ handoff:
 	  RUN_LOG_NAME_STEM=handoff_sdc_$$mode HANDOFF_MODE=$$mode HANDOFF_SDC_OUT=$(CURDIR)/$(EQ_ECO)/handoff_$$mode.sdc || exit 1; done
 	$(PYTHON) scripts/handoff.py --out $(HANDOFF) --variant $(ECO_VARIANT) --cmb-variant $(CMB_VIEW_VARIANT)
 
-# The hand-off check must reject a top LEF without the top's supply pins (the partition's has no VDD)
+# The hand-off check must reject a top LEF that has lost its VDD_CMB pin
 handoff-bad:
-	! $(PYTHON) scripts/handoff.py --out build/handoff_bad --top-lef $(CMB_ECO)/camogli_cmb.lef > build/handoff_bad.log 2>&1
+	mkdir -p build
+	sed '/^  PIN VDD_CMB$$/,/^  END VDD_CMB$$/d' $(EQ_ECO)/camogli_eq.lef > build/handoff_bad.lef
+	! cmp -s build/handoff_bad.lef $(EQ_ECO)/camogli_eq.lef
+	! $(PYTHON) scripts/handoff.py --out build/handoff_bad --variant $(ECO_VARIANT) --cmb-variant $(CMB_VIEW_VARIANT) \
+	  --top-lef build/handoff_bad.lef > build/handoff_bad.log 2>&1
 	cat build/handoff_bad.log
-	grep -q "HANDOFF FAIL: .*no MACRO camogli_eq" build/handoff_bad.log
+	grep -q "HANDOFF FAIL: .*no supply pin VDD_CMB" build/handoff_bad.log
 
 # Every level from a clean checkout to GDS, then the whole sign-off run of each level (recorded in
 # runs/signoff.csv), the hand-off views and the project's own checks (scripts/make_signoff.sh)

@@ -24,7 +24,7 @@ ci:
 	bash scripts/ci_steps.sh
 
 # Project checks that signoff does not make
-.PHONY: upf-check upf-check-bad xprop seq-sim flat-timing scan-flush project-checks
+.PHONY: upf-check upf-check-bad xprop seq-sim flat-timing flat-timing-bad scan-flush project-checks
 
 upf-check:
 	$(OPENROAD) -no_splash -exit scripts/check_upf.tcl
@@ -37,6 +37,14 @@ seq-sim:
 
 flat-timing:
 	sh scripts/flat_timing.sh
+
+# flat timing must fail on a top SPEF cut short (one mode and corner)
+flat-timing-bad:
+	mkdir -p build/verif
+	head -c 20000000 build/signoff/camogli_eq/parasitics/slow_1p08V_125C.spef > build/verif/cut.spef
+	! FLAT_MODES=func FLAT_CORNERS=slow TOP_SPEF=build/verif/cut.spef sh scripts/flat_timing.sh > build/verif/flat_bad.log 2>&1
+	cat build/verif/flat_bad.log
+	grep -q "FLAT TIMING FAIL" build/verif/flat_bad.log
 
 # the final netlists are those of the ECO stage
 CMB_FINAL_V = build/flow/camogli_cmb/results/ihp-sg13g2/camogli_cmb/eco/6_final.v

@@ -7,6 +7,9 @@ cd "$(dirname "$0")/.."
 STAGE=${STAGE:-final}
 PARASITICS=${PARASITICS:-spef}
 THREADS=2
+# FLAT_MODES and FLAT_CORNERS narrow the run, for the check's own test only
+FLAT_MODES=${FLAT_MODES:-func cmb_off shift}
+FLAT_CORNERS=${FLAT_CORNERS:-slow fast}
 BUILD=build/verif/flat_${STAGE}_$PARASITICS
 export STAGE PARASITICS
 
@@ -14,16 +17,16 @@ rm -rf $BUILD
 mkdir -p $BUILD || { echo "FLAT TIMING FAIL: cannot create $BUILD"; exit 1; }
 [ "$PARASITICS" = none ] && echo "DEVELOPMENT RUN: $STAGE netlists without parasitics, not a flat timing result"
 
-for mode in func cmb_off shift; do
-  for corner in slow fast; do
+for mode in $FLAT_MODES; do
+  for corner in $FLAT_CORNERS; do
     echo "$mode $corner"
   done
 done | xargs -P $THREADS -L 1 sh -c \
   'MODE=$0 CORNER=$1 timeout 1800 sta -exit -no_init scripts/flat_timing.tcl > '$BUILD'/$0_$1.log 2>&1'
 
 failed=0
-for mode in func cmb_off shift; do
-  for corner in slow fast; do
+for mode in $FLAT_MODES; do
+  for corner in $FLAT_CORNERS; do
     log=$BUILD/${mode}_$corner.log
     line=$(grep '^FLAT [a-z]' $log)
     if [ -z "$line" ]; then
@@ -46,7 +49,7 @@ for mode in func cmb_off shift; do
 done
 
 if [ $failed -ne 0 ]; then
-  echo "FLAT TIMING FAIL: $failed of 6 runs, logs in $BUILD"
+  echo "FLAT TIMING FAIL: $failed of $(($(echo $FLAT_MODES | wc -w) * $(echo $FLAT_CORNERS | wc -w))) runs, logs in $BUILD"
   exit 1
 fi
 [ "$PARASITICS" = none ] && echo "FLAT TIMING PASS (development run only)" || echo "FLAT TIMING PASS"

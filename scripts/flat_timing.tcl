@@ -37,15 +37,18 @@ set sram $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
 set corner_name [dict get {slow slow_1p08V_125C fast fast_1p32V_m40C} $corner]
 # The final netlists and each corner's parasitics are those that the whole sign-off run of each level
 # exported and extracted from its final database (build/signoff/LEVEL)
+# (build/signoff/LEVEL, or TOP_SIGNOFF and CMB_SIGNOFF)
+set top_signoff [setting TOP_SIGNOFF build/signoff/camogli_eq]
+set cmb_signoff [setting CMB_SIGNOFF build/signoff/camogli_cmb]
 if {$stage eq "final"} {
-  set top_netlist [setting TOP_NETLIST build/signoff/camogli_eq/layout/final.v]
-  set cmb_netlist [setting CMB_NETLIST build/signoff/camogli_cmb/layout/final.v]
+  set top_netlist [setting TOP_NETLIST $top_signoff/layout/final.v]
+  set cmb_netlist [setting CMB_NETLIST $cmb_signoff/layout/final.v]
 } else {
   set top_netlist [setting TOP_NETLIST build/flow/camogli_eq/results/ihp-sg13g2/camogli_eq/base/1_2_yosys.v]
   set cmb_netlist [setting CMB_NETLIST build/flow/camogli_cmb/results/ihp-sg13g2/camogli_cmb/base/1_2_yosys.v]
 }
-set top_spef [setting TOP_SPEF build/signoff/camogli_eq/parasitics/$corner_name.spef]
-set cmb_spef [setting CMB_SPEF build/signoff/camogli_cmb/parasitics/$corner_name.spef]
+set top_spef [setting TOP_SPEF $top_signoff/parasitics/$corner_name.spef]
+set cmb_spef [setting CMB_SPEF $cmb_signoff/parasitics/$corner_name.spef]
 set sram_corner [dict get {slow slow_1p08V_125C fast fast_1p32V_m55C} $corner]
 set libraries [list $platform/lib/sg13g2_stdcell_$corner_name.lib]
 foreach macro {RM_IHPSG13_1P_256x48_c2_bm_bist RM_IHPSG13_1P_256x16_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist
