@@ -116,3 +116,12 @@ global routing's total, DRC the detailed router's count, area the standard cell 
      - 
      - 0
      - 
+   * - `12 <12_eq_eco.rst>`_ top-level ECO trial
+     - 2026-12-25
+     - top ECO database (trial), sign-off slack, electrical, clocks
+     - -0.094 (sign-off)
+     - -0.26
+     - 0.054 (sign-off, fast)
+     - 
+     - 0
+     - 
