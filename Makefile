@@ -65,7 +65,7 @@ ECO_SETUP_MARGIN ?= 0.05
 ECO_DESIGN_MARGIN ?= 10
 ECO_SETUP_BUFFERS ?= 0
 eco_stage = rm -rf $(3) build/so/$(4)_$(ECO_VARIANT)_in && mkdir -p $(3) && \
-  signoff run signoff/$(4).toml --only parasitics -D stage=base $(5) -j 2 --out build/so/$(4)_$(ECO_VARIANT)_in && \
+  signoff run signoff/$(4).toml --only parasitics -D stage=$(ECO_SOURCE) $(5) -j 2 --out build/so/$(4)_$(ECO_VARIANT)_in && \
   cp build/so/$(4)_$(ECO_VARIANT)_in/parasitics/slow_1p08V_125C.spef $(3)/6_0_eco_in.slow.spef && \
   cp build/so/$(4)_$(ECO_VARIANT)_in/parasitics/fast_1p32V_m40C.spef $(3)/6_0_eco_in.fast.spef && \
   cp $(2)/6_final.odb $(3)/6_0_eco_in.odb && cp $(2)/6_final.sdc $(3)/6_0_eco_in.sdc && \
@@ -73,6 +73,8 @@ eco_stage = rm -rf $(3) build/so/$(4)_$(ECO_VARIANT)_in && mkdir -p $(3) && \
   $(1) FLOW_VARIANT=$(ECO_VARIANT) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_DESIGN_MARGIN=$(ECO_DESIGN_MARGIN) ECO_SETUP_BUFFERS=$(ECO_SETUP_BUFFERS) && \
   $(1) FLOW_VARIANT=$(ECO_VARIANT) do-6_report do-gds
 ECO_VARIANT ?= eco
+# the flow variant that the ECO stage starts from: the routed database, or an earlier ECO's
+ECO_SOURCE ?= base
 # the partition's views that the top reads (flow/camogli_eq.mk)
 CMB_VIEW_VARIANT ?= eco
 CMB_ECO = build/flow/camogli_cmb/results/ihp-sg13g2/camogli_cmb/$(ECO_VARIANT)
@@ -80,10 +82,10 @@ EQ_ECO = build/flow/camogli_eq/results/ihp-sg13g2/camogli_eq/$(ECO_VARIANT)
 
 .PHONY: cmb-eco eq-eco
 cmb-eco:
-	$(call eco_stage,$(CMB_FLOW),$(CMB_RESULTS),$(CMB_ECO),camogli_cmb)
+	$(call eco_stage,$(CMB_FLOW),build/flow/camogli_cmb/results/ihp-sg13g2/camogli_cmb/$(ECO_SOURCE),$(CMB_ECO),camogli_cmb)
 
 eq-eco:
-	$(call eco_stage,$(EQ_FLOW),$(EQ_RESULTS),$(EQ_ECO),camogli_eq,-D cmb_views=$(CMB_VIEW_VARIANT))
+	$(call eco_stage,$(EQ_FLOW),build/flow/camogli_eq/results/ihp-sg13g2/camogli_eq/$(ECO_SOURCE),$(EQ_ECO),camogli_eq,-D cmb_views=$(CMB_VIEW_VARIANT))
 
 # One Liberty view a session, so that each corner gets its own clock-to-output. The final views come
 # from the ECO's database.

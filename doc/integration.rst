@@ -42,6 +42,15 @@ and 92.5%, each at mid-height. The block keeps TopMetal2 free. Its IR drop limit
 0.8% on every rail, half of the chip's share, because the drops of the block and the
 partition add at their common boundary.
 
+Hand-off views
+--------------
+
+``make handoff`` writes the views to ``build/handoff`` with a ``MANIFEST`` of their SHA-256
+sums and the commit: the GDS (the partition merged in), the LEF abstract with the VDD,
+VDD_CMB and VSS pins, Liberty at the slow, typical and fast corners, the netlists and SPEF
+of both levels (the partition's at instance ``u_cmb``), and one self-contained SDC for each
+of the modes ``func``, ``cmb_off`` and ``shift``. All come from the ECO stage of each level.
+
 Timing model
 ------------
 

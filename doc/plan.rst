@@ -392,3 +392,9 @@ The RTL is frozen at commit 3c76bdd. The outline that 52% flat utilization gives
 netlists is 4,884 by 979.02 um (4.78 mm\ :sup:`2`, 4.99:1), with the partition in the east
 60% from x = 1,953.6 um (see *Camogli-EQ floorplan*, section Outline). Later RTL changes
 need a reason from a report, a review or a failing test.
+
+The first full pass of both levels to GDS called for no RTL change after the freeze. The
+trellis's add-compare-select, which missed setup by 0.436 ns when routed (run 10), is left
+to repair on the routed database: the ECO stage takes it to -0.094 ns on the trial of run
+12, by sizing alone. The remaining misses are listed with their figures in
+``signoff/pending``.
