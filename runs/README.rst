@@ -125,3 +125,12 @@ global routing's total, DRC the detailed router's count, area the standard cell 
      - 
      - 0
      - 
+   * - `13 <13_cmb_eco_second_round.rst>`_ partition, a second ECO round
+     - 2026-12-25
+     - partition ECO database (second round), sign-off slack and electrical
+     - -0.013 (recovery; setup +0.004)
+     - -0.09
+     - 0.052 (sign-off, fast)
+     - 
+     - 0
+     - 
