@@ -22,8 +22,9 @@ was far kinder than sign-off's:
 
 The worst path was the same in both, with less load on every net in the flow's view
 (``u_control/read_load`` drives 304 fF there, 340 fF in sign-off's). Sign-off extracts
-with the same rules file but sets each via layer's resistance first, and its SPEF is the
-one that counts. Warning EST-0027 meant worse: every net that the repairs made was timed
+with the same rules file but sets each via layer's resistance first, and takes the slow
+corner's RC as the rules' capacitance times 1.12, since the rules are nominal only (a note
+of its ``corners`` check); its SPEF is the one that counts. Warning EST-0027 meant worse: every net that the repairs made was timed
 with no wire at all. Sign-off on the result: setup -0.562 ns, 41 slew pins (an SRAM data
 input at 2.28 ns), 13 capacitance pins.
 
