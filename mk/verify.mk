@@ -27,7 +27,7 @@ ci:
 .PHONY: upf-check upf-check-bad xprop seq-sim flat-timing flat-timing-bad scan-flush project-checks
 
 upf-check:
-	$(OPENROAD) -no_splash -exit scripts/check_upf.tcl
+	CMB_VIEW_VARIANT=$(CMB_VIEW_VARIANT) $(OPENROAD) -no_splash -exit scripts/check_upf.tcl
 
 xprop:
 	sh scripts/xprop_reset.sh
@@ -58,5 +58,6 @@ project-checks: xprop seq-sim flat-timing scan-flush upf-check
 # the UPF check must reject a UPF with a wrong clamp value and a missing clamp
 upf-check-bad:
 	mkdir -p build
-	! UPF=tests/cases/bad.upf $(OPENROAD) -no_splash -exit scripts/check_upf.tcl > build/upf-check-bad.log 2>&1
-	grep -q "ERROR\|FAIL" build/upf-check-bad.log
+	! UPF=tests/cases/bad.upf CMB_VIEW_VARIANT=$(CMB_VIEW_VARIANT) $(OPENROAD) -no_splash -exit scripts/check_upf.tcl > build/upf-check-bad.log 2>&1
+	grep -q "UPF CHECK ERROR: ISO_CMB_IDLE: clamp to 0 cannot be the cell" build/upf-check-bad.log
+	grep -q "UPF CHECK ERROR: u_cmb/rd_done leaves the partition without a clamp" build/upf-check-bad.log

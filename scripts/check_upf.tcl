@@ -1,10 +1,11 @@
 # UPF against the top netlist, from the project's root: openroad -exit scripts/check_upf.tcl
 
-# UPF and NETLIST in the environment name another UPF file or top netlist
+# UPF and NETLIST in the environment name another UPF file or top netlist, and CMB_VIEW_VARIANT the
+# flow variant of the partition's views (base in CI, where they come from placement; eco otherwise)
 set upf_file [expr {[info exists env(UPF)] ? $env(UPF) : "upf/camogli_eq.upf"}]
 set results build/flow/camogli_eq/results/ihp-sg13g2/camogli_eq/base
 set netlist [expr {[info exists env(NETLIST)] ? $env(NETLIST) : "$results/1_2_yosys.v"}]
-set cmb_results build/flow/camogli_cmb/results/ihp-sg13g2/camogli_cmb/base
+set cmb_results build/flow/camogli_cmb/results/ihp-sg13g2/camogli_cmb/[expr {[info exists env(CMB_VIEW_VARIANT)] ? $env(CMB_VIEW_VARIANT) : "eco"}]
 set platform $env(FLOW_HOME)/platforms/ihp-sg13g2
 set sram $env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 set srams {RM_IHPSG13_1P_256x48_c2_bm_bist RM_IHPSG13_1P_256x16_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist

@@ -27,8 +27,8 @@ step cases make --no-print-directory cases-check
 step partition-function signoff run signoff/camogli_cmb.toml -j 8 --only lock,design,bench,coverage,mutants --out build/ci/cmb_function
 step top-function signoff run signoff/camogli_eq.toml -j 8 --only lock,design,bench,coverage,mutants --out build/ci/eq_function
 step flow make --no-print-directory ci-flow NUM_CORES=8
-step upf make --no-print-directory upf-check
-step upf-bad-input make --no-print-directory upf-check-bad
+step upf make --no-print-directory upf-check CMB_VIEW_VARIANT=base
+step upf-bad-input make --no-print-directory upf-check-bad CMB_VIEW_VARIANT=base
 step reset-xprop make --no-print-directory xprop
 step floorplan-bad-input make --no-print-directory check-floorplan-bad
 step early make --no-print-directory signoff-early

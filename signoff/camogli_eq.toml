@@ -1,6 +1,10 @@
 include = "signoff/camogli_eq.limits.toml"
 design = "design.json"
 
+# aclk is the synchronous half of clk from the same source, rising edges aligned at the ports within
+# 100 ps, and the SDC times every path between them with one clk period
+related_clocks = [["aclk", "clk"]]
+
 # The routed database that sign-off reads: the ECO stage's, or with -D stage=base the one before it,
 # whose parasitics the ECO stage repairs on
 [vars]
@@ -32,6 +36,28 @@ scheme = "reset"
 from = ["rst_n", "aresetn"]
 modes = ["func", "cmb_off"]
 reason = "Both resets are asserted asynchronously and released through a two-flop reset synchronizer on each clock."
+
+# Register interface bits that the register map leaves unused (see the interface's register table)
+[[allow]]
+what = "constant_output"
+names = ["s_axil_bresp[0]", "s_axil_bresp[1]", "s_axil_rresp[0]", "s_axil_rresp[1]",
+         "s_axil_rdata[20]", "s_axil_rdata[21]", "s_axil_rdata[22]", "s_axil_rdata[23]",
+         "s_axil_rdata[24]", "s_axil_rdata[26]", "s_axil_rdata[28]", "s_axil_rdata[29]"]
+reason = "Every response is OKAY, so both response codes are 0. No register has a field above bit 19, so read data bits 20 to 31 are 0 except where the ID value 0xCA0E0100 has a 1 (bits 25, 27, 30 and 31)."
+
+[[allow]]
+what = "unread_input"
+names = ["s_axil_araddr[0]", "s_axil_araddr[1]", "s_axil_awaddr[0]", "s_axil_awaddr[1]",
+         "s_axil_wdata[2]", "s_axil_wdata[3]", "s_axil_wdata[20]", "s_axil_wdata[21]", "s_axil_wdata[22]",
+         "s_axil_wdata[23]", "s_axil_wdata[24]", "s_axil_wdata[25]", "s_axil_wdata[26]", "s_axil_wdata[27]",
+         "s_axil_wdata[28]", "s_axil_wdata[29]", "s_axil_wdata[30]", "s_axil_wdata[31]", "s_axil_wstrb[3]"]
+reason = "Registers are whole words, so the two low address bits are not decoded. No writable field sits at bits 2, 3 or above 19 (CONTROL uses 0, 1, 4 to 6 and 8 to 11, SCHED 0 and 4 to 19), so those write data bits and the strobe of byte 3 are not stored."
+
+# Power-good of the switched supply, the one asynchronous input
+[[crossing]]
+scheme = "synchroniser"
+from = ["cmb_pwr_good"]
+reason = "Power-good of VDD_CMB from the chip's power switch, asynchronous to both clocks; the sequencer reads it through a two-flop synchronizer on aclk (u_pwr_good_sync) with no reset."
 
 [[mode]]
 name = "func"
