@@ -35,6 +35,7 @@ export POST_FLOORPLAN_TCL = $(CAMOGLI_FLOW)scan_insert.tcl
 export MACRO_PLACEMENT_TCL = $(CAMOGLI_FLOW)macro_place.tcl
 export POST_MACRO_PLACE_TCL = $(CAMOGLI_FLOW)keepouts.tcl
 export IO_CONSTRAINTS = $(CAMOGLI_FLOW)pins.tcl
+export PRE_IO_PLACEMENT_TCL = $(CAMOGLI_FLOW)pin_excludes.tcl
 export TAPCELL_TCL = $(CAMOGLI_FLOW)tapcell.tcl
 export PDN_TCL = $(CAMOGLI_FLOW)pdn.tcl
 export POST_PDN_TCL = $(CAMOGLI_FLOW)pdn_join.tcl
