@@ -134,3 +134,12 @@ global routing's total, DRC the detailed router's count, area the standard cell 
      - 
      - 0
      - 
+   * - `14 <14_make_signoff.rst>`_ ``make signoff`` from a clean checkout
+     - 2026-12-25
+     - both levels to GDS through the ECO stage, whole sign-off of each
+     - -0.243 partition, -0.020 top (sign-off)
+     - -5.97, -0.02
+     - 0.052, 0.047 (sign-off, fast)
+     - 
+     - 0
+     - 1,011,443 top, 320,448 partition

@@ -58,3 +58,16 @@ at the ports.
   and every addition took 676 cycles and every last repetition 896, with or without an
   input burst arriving or the sink stalled during the command. No port traffic empties
   the queue early.
+
+Further survivors in the whole sign-off runs of `make signoff` (run 14), listed as
+weaknesses of the bench:
+
+- Top, control: `u_scheduler.hit_q` never reset. It is rewritten on every clock after reset
+  and read only when a burst is decided, which cannot happen in the first cycle after
+  reset, so reasoned unobservable at the ports.
+- Top, control: the `if (start)` match inverted in the logic of `u_solver.busy`. Not yet
+  analysed; no test kills it.
+- Partition: bit 1 of `entry[count_after_pop] <= push_data` stuck at 1 in `u_operand`
+  (all), `u_control.op[0]` stuck at 0 in `op == OP_LAST` (all), and bit 0 of the constant in
+  `count == 5'd1` inverted in the logic of `u_control.done_next` (control). Not yet analysed;
+  the partition's mutant scores (93.3% and 95%) pass their bars with them.
