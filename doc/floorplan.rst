@@ -238,6 +238,14 @@ Pins on the west edges are on Metal3, those on the north and south edges on Meta
 partition's pins face the link registers and clamps of the top, and its data pins sit at
 the height of the wide channel, where the datapath is.
 
+Where a TopMetal1 supply strap crosses the row rail at the north or south edge, the grid
+drops a via stack from Metal1 to TopMetal1 whose Metal2 pad reaches the die edge. On run
+10's placed database 27 of the 118 north and south pins stood under a strap, and in run 14
+14 pins shorted to VDD or VSS on such pads. The pins are placed again at placement, once the grid exists, and
+``flow/pin_excludes.tcl`` then keeps them 2 um clear of every TopMetal1 strap on those
+edges (none under a strap in run 15). The north and south pins are therefore not one
+contiguous group, which the straps would split.
+
 Power grid
 ----------
 

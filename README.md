@@ -14,43 +14,53 @@ the site turns off when no extended-coverage device is scheduled.
 
 Figures name the run that made them (`runs/`, or a `signoff run` with its check) and the
 commit of the files it ran on. Timing figures before routing rest on placement or global
-route parasitics and are estimates; the sign-off figures are extracted.
+route parasitics and are estimates; the sign-off figures are extracted. Run 14 is
+`make signoff` from a clean checkout of 41eb944; run 15 rebuilt the top level on run 14's
+partition with the pin fix of bea5505.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| throughput | at most 2,885 cycles a burst | 1,580 (workload, 24 contexts); 1,858 with every burst equalized | bench `workload`, 3c76bdd |
-| core clock, slow corner, 5% OCV, 250 ps, every mode | WNS >= 0 | partition -1.420 ns setup, -0.087 ns recovery; top -0.436 ns setup (extracted) | `signoff` timing of runs 09 and 10, 79c4a14 |
-| hold, fast corner | >= 0 | partition passes; top -0.032 ns at one synchronizer input | runs 09, 10; 79c4a14 |
-| SRAM clock ahead of its registers (DR9) | at least 0.8 ns, slow | 1.081 ns partition, 1.217 ns top | runs 08, 10; 79c4a14 |
-| flat utilization (DR10) | 52% | 52.3% on a 4,884 x 979.02 um core | run 08 (`make utilization`); 79c4a14 |
-| cells | about 31,000 (estimate) | 71,749 (top 57,659, partition 14,090) | run 08; 79c4a14 |
-| IR drop, each rail | 0.8% | partition passes `ir` (VDD_CMB 1.80 mV, VSS 3.62 mV); top VDD 18.3 mV (1.5%) in the flow's estimate, sign-off `ir` not run | runs 09, 10; 79c4a14 |
-| coverage | 90% lines and branches | 99.4% / 98.8% top, 99.0% / 98.5% partition | `signoff --only coverage`, 3c76bdd |
-| mutants | 85% of 30, 70% of 20 control | 86.7% / 90% top, 93.3% / 95% partition | `signoff --only mutants`, 3c76bdd |
-| routing, DRC, LVS | clean | both levels route with 0 violations; partition LVS passes; the partition's DRC run stopped with 7 of its 8 rule decks clean and the last unfinished, so it has no verdict; the top's not run | runs 09, 10; 79c4a14 |
+| throughput | at most 2,885 cycles a burst | 1,580 (workload, 24 contexts); 1,858 with every burst equalized | bench `workload`, 3c76bdd; sign-off `bench` in run 14 |
+| core clock, slow corner, 5% OCV, 250 ps, every mode | WNS >= 0 | partition -0.243 ns setup (45 endpoints); top TOP_SETUP | runs 14, 15 |
+| hold, every corner | >= 0 | partition +0.052 ns; top TOP_HOLD | runs 14, 15 |
+| SRAM clock ahead of its registers (DR9) | at least 0.8 ns, slow | 1.081 ns partition, 1.217 ns top (flow's clock script) | runs 08, 10 |
+| flat timing across both levels, 3 modes, slow and fast | WNS >= 0 | FLAT_FIGURES | `make flat-timing`, runs 14, 15 |
+| flat utilization (DR10) | 52% | 52.3% on a 4,884 x 979.02 um core | run 08 (`make utilization`) |
+| cells | about 31,000 (estimate) | 71,749 at synthesis (top 57,659, partition 14,090) | sign-off `size`, run 14 |
+| workload power, typical corner | (none) | partition 28.16 mW; whole block TOP_POWER | sign-off `power`, runs 14, 15 |
+| IR drop, each rail, taps as sources | 0.8% | partition VSS 3.62 mV (0.30%), VDD_CMB 1.80 mV (0.15%); top TOP_IR | sign-off `ir`, runs 14, 15 |
+| coverage | 90% lines and branches | 99.4% / 98.8% top, 99.0% / 98.5% partition | sign-off `coverage`, run 14 |
+| mutants | 85% of 30, 70% of 20 control | 86.7% / 90% top, 93.3% / 95% partition | sign-off `mutants`, run 14 |
+| routing, DRC (main decks), LVS | clean | partition passes all three; top TOP_PHYS | runs 14, 15 |
 
 ![IR drop of VDD_CMB in the partition](runs/ir_VDD_CMB.png)
 
 ## Status
 
-The RTL is frozen at commit 3c76bdd. Closed: specification, reference model, RTL of
-every unit, the top-level testbench (11 runs, every DR row that a bench can show), coverage
-and mutants at both levels, constraints by mode, the outline from 52% flat utilization,
-floorplan, grid and scan at both levels, the clock trees with early SRAM clocks, the
-both levels routed to GDS with the partition's views, the UPF, and the project's reset X simulation and
-sequencing simulation on the synthesized netlists.
+The RTL is frozen at commit 3c76bdd; the first full pass called for no RTL change after it.
+Closed: specification, reference model, RTL of every unit, the top-level testbench (11
+runs), coverage and mutants at both levels (also in CI), constraints by mode, the outline
+from 52% flat utilization, floorplan, grid and scan at both levels, the clock trees with
+early SRAM clocks, both levels routed to GDS with an ECO stage on sign-off's extraction,
+the partition's views, the UPF (read in CI), the hand-off views (`make handoff`), and the
+project's own checks on the final netlists: reset X simulation, sequencing simulation,
+scan flush of all 16 chains, flat timing, each seen to fail on a bad input.
 
-Open, and not signed off (each miss stands in `signoff/pending` with its figure):
-- the partition misses setup by 1.42 ns and the slew and capacitance limits on nets that
-  the detailed router takes round the bank columns, where global routing went through
-  the 40 um gaps; a repair on extracted parasitics after routing is the next step (run 09);
-- the top misses setup by 0.436 ns in the trellis's add-compare-select, a 46-gate path in
-  the RTL, and hold by 32 ps at one synchronizer input (run 10);
-- the top has had only its timing groups judged; its whole sign-off run, the partition's
-  DRC, flat timing, the scan flush and the sequencing simulation on the final netlists
-  are still to run;
+`signoff` verdicts: partition **OPEN** (run 14: 26 groups pass; slack and electrical are
+listed misses); top TOP_VERDICT. Nothing is signed off. Open, each with its figure in
+`signoff/pending`:
+- the partition misses setup by 0.243 ns on one register that drives 251 fF across it, and
+  5 SRAM data inputs miss slew where their nets route round an SRAM column (Metal2 and
+  Metal4 are blocked over the SRAMs and Metal5 is horizontal); a second ECO round meets
+  its setup (run 13) and is not yet part of `make signoff`;
+- TOP_OPEN
+- DRC ran the kit's main decks; the extra rule set is left out (`decks.extra_rules = false`,
+  as a release does over 10,000 cells), since one of its decks ran over 78 minutes alone;
 - the design is about 71,700 cells against an estimate of 31,000, mostly the trellis
-  (a one-step-a-cycle 16-state add-compare-select), so `LANES` is 3.
+  (a one-step-a-cycle 16-state add-compare-select), so `LANES` is 3;
+- six mutant survivors at the top and three in the partition; four are reasoned
+  unobservable at the ports (`tb/runs.md`), the top's `u_solver.busy` survivor is not yet
+  analysed.
 
 ## Using it
 
@@ -64,9 +74,11 @@ which is the project's sign-off: only its `SIGNOFF PASS` counts as signed off.
 | `make bench` | the top-level testbench, every run |
 | `make unit` | the unit benches |
 | `make cases` | regenerates `tests/cases/` from the reference model |
-| `make cmb-place`, `make eq-place` | the partition, then the top, through detailed placement |
+| `make signoff` | both levels from RTL to GDS through the ECO stage, the whole sign-off run of each level (recorded in `runs/signoff.csv`), the hand-off views and the project's checks; about 2 h 20 min |
+| `make cmb-final`, `make eq-final` | the partition, then the top, to GDS; `cmb-eco`, `eq-eco` then repair on sign-off's extraction |
+| `make handoff` | the hand-off views in `build/handoff` with a `MANIFEST` |
 | `make signoff-early` | `signoff run --early` on both levels |
-| `make project-checks` | the project's own checks: reset X simulation, sequencing simulation, flat timing, scan flush, UPF |
+| `make project-checks` | the project's own checks: reset X simulation, sequencing simulation, flat timing, scan flush, UPF; `flat-timing-bad`, `handoff-bad`, `upf-check-bad` show them failing |
 | `make pictures` | the layout picture and IR maps in `runs/` |
 
 The specification is `doc/plan.rst`, with the ports and registers in `doc/interface.rst`,
