@@ -143,3 +143,12 @@ global routing's total, DRC the detailed router's count, area the standard cell 
      - 
      - 0
      - 1,011,443 top, 320,448 partition
+   * - `15 <15_eq_pins.rst>`_ top rebuilt with its pins off the supply via stacks
+     - 2026-12-25
+     - top GDS through the ECO stage, whole sign-off
+     - +0.005 (sign-off)
+     - 0
+     - 0.048 (sign-off, fast)
+     - 
+     - 0
+     - 1,010,915
