@@ -60,3 +60,22 @@ removed. The run's figures are in ``runs/signoff.csv``.
 The electrical misses are two SRAM data inputs of the burst buffers and seven buffers of
 placement on long nets. The ECO stage's ``repair_design`` took its own count from 15 to 6
 pins over capacitance and routing left 7.
+
+Project checks on run 15's final netlists
+-----------------------------------------
+
+.. code-block:: text
+
+   FLAT func    slow setup WNS   -0.243 TNS     -5.980  hold WNS    0.237 TNS      0.000
+   FLAT func    fast setup WNS    2.989 TNS      0.000  hold WNS    0.048 TNS      0.000
+   FLAT cmb_off slow setup WNS    0.005 TNS      0.000  hold WNS    0.237 TNS      0.000
+   FLAT cmb_off fast setup WNS    3.031 TNS      0.000  hold WNS    0.048 TNS      0.000
+   FLAT shift   slow setup WNS    4.682 TNS      0.000  hold WNS    0.237 TNS      0.000
+   FLAT shift   fast setup WNS    4.877 TNS      0.000  hold WNS    0.048 TNS      0.000
+   FLAT TIMING FAIL: 1 of 6 runs
+
+Flat timing fails only on the partition's own miss; the top's paths and every path across
+the boundary meet setup and hold. The sequencing simulation (off, on, off) passed with 4
+outputs checked against the model over 4 power-ups and 5 power-downs, the scan flush
+passed on all 16 chains, the UPF check passed, the hand-off views passed their checks, and
+``flat-timing-bad``, ``handoff-bad`` and ``upf-check-bad`` each failed as they must.
