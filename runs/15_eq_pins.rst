@@ -79,3 +79,16 @@ the boundary meet setup and hold. The sequencing simulation (off, on, off) passe
 outputs checked against the model over 4 power-ups and 5 power-downs, the scan flush
 passed on all 16 chains, the UPF check passed, the hand-off views passed their checks, and
 ``flat-timing-bad``, ``handoff-bad`` and ``upf-check-bad`` each failed as they must.
+
+Second sign-off of the same database
+------------------------------------
+
+With the stale row removed (the pending list of this commit), the top's whole sign-off was
+run again on run 15's database (``signoff run signoff/camogli_eq.toml -j 8 --out`` a
+folder of its own, without ``--record``):
+
+.. code-block:: text
+
+   SIGNOFF OPEN camogli_eq (not signed off): 29 passed; open: electrical, levels; not applicable: frozen, rebuilt, faults
+
+``record`` passed: its figures equal those that run 15 wrote to ``runs/signoff.csv``.

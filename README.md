@@ -16,22 +16,23 @@ Figures name the run that made them (`runs/`, or a `signoff run` with its check)
 commit of the files it ran on. Timing figures before routing rest on placement or global
 route parasitics and are estimates; the sign-off figures are extracted. Run 14 is
 `make signoff` from a clean checkout of 41eb944; run 15 rebuilt the top level on run 14's
-partition with the pin fix of bea5505.
+partition with the pin fix of bea5505. `runs/signoff.csv` is written by `signoff run
+--record`: the partition's rows from run 14, the top's from run 15.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
 | throughput | at most 2,885 cycles a burst | 1,580 (workload, 24 contexts); 1,858 with every burst equalized | bench `workload`, 3c76bdd; sign-off `bench` in run 14 |
-| core clock, slow corner, 5% OCV, 250 ps, every mode | WNS >= 0 | partition -0.243 ns setup (45 endpoints); top TOP_SETUP | runs 14, 15 |
-| hold, every corner | >= 0 | partition +0.052 ns; top TOP_HOLD | runs 14, 15 |
+| core clock, slow corner, 5% OCV, 250 ps, every mode | WNS >= 0 | partition -0.243 ns setup (45 endpoints); top +0.005 ns setup in every mode (the trellis), met | runs 14, 15 |
+| hold, every corner | >= 0 | partition +0.052 ns; top +0.048 ns, met | runs 14, 15 |
 | SRAM clock ahead of its registers (DR9) | at least 0.8 ns, slow | 1.081 ns partition, 1.217 ns top (flow's clock script) | runs 08, 10 |
-| flat timing across both levels, 3 modes, slow and fast | WNS >= 0 | FLAT_FIGURES | `make flat-timing`, runs 14, 15 |
+| flat timing across both levels, 3 modes, slow and fast | WNS >= 0 | `func` slow -0.243 ns (the partition's own miss); `cmb_off` and `shift` and every fast corner met, hold met at every corner (run 14: top -0.020 ns in `cmb_off`) | `make flat-timing`, runs 14, 15 |
 | flat utilization (DR10) | 52% | 52.3% on a 4,884 x 979.02 um core | run 08 (`make utilization`) |
 | cells | about 31,000 (estimate) | 71,749 at synthesis (top 57,659, partition 14,090) | sign-off `size`, run 14 |
-| workload power, typical corner | (none) | partition 28.16 mW; whole block TOP_POWER | sign-off `power`, runs 14, 15 |
-| IR drop, each rail, taps as sources | 0.8% | partition VSS 3.62 mV (0.30%), VDD_CMB 1.80 mV (0.15%); top TOP_IR | sign-off `ir`, runs 14, 15 |
+| workload power, typical corner | (none) | partition 28.16 mW; whole block 108.7 mW | sign-off `power`, runs 14, 15 |
+| IR drop, each rail, taps as sources | 0.8% | partition VSS 3.62 mV (0.30%), VDD_CMB 1.80 mV (0.15%); top VDD 8.93 mV (0.744%), VSS 8.58 mV (0.715%) | sign-off `ir`, runs 14, 15 |
 | coverage | 90% lines and branches | 99.4% / 98.8% top, 99.0% / 98.5% partition | sign-off `coverage`, run 14 |
 | mutants | 85% of 30, 70% of 20 control | 86.7% / 90% top, 93.3% / 95% partition | sign-off `mutants`, run 14 |
-| routing, DRC (main decks), LVS | clean | partition passes all three; top TOP_PHYS | runs 14, 15 |
+| routing, DRC (main decks), LVS | clean | partition passes all three; top passes all three in run 15 (run 14 had 14 pins shorted to the supply via stacks, fixed in bea5505) | runs 14, 15 |
 
 ![IR drop of VDD_CMB in the partition](runs/ir_VDD_CMB.png)
 
@@ -47,13 +48,13 @@ project's own checks on the final netlists: reset X simulation, sequencing simul
 scan flush of all 16 chains, flat timing, each seen to fail on a bad input.
 
 `signoff` verdicts: partition **OPEN** (run 14: 26 groups pass; slack and electrical are
-listed misses); top TOP_VERDICT. Nothing is signed off. Open, each with its figure in
+listed misses); top **OPEN** (run 15, second sign-off of its database with the pending list of this commit: 29 groups pass; electrical is a listed miss and levels stays open while the partition is). Run 15's own sign-off ended FAIL only on the pending row for the top's slack, which had nothing left under it and is removed. Nothing is signed off. Open, each with its figure in
 `signoff/pending`:
 - the partition misses setup by 0.243 ns on one register that drives 251 fF across it, and
   5 SRAM data inputs miss slew where their nets route round an SRAM column (Metal2 and
   Metal4 are blocked over the SRAMs and Metal5 is horizontal); a second ECO round meets
   its setup (run 13) and is not yet part of `make signoff`;
-- TOP_OPEN
+- the top misses slew on 2 SRAM data inputs (0.658 ns against 0.595) and capacitance on 7 buffers of placement (355 fF against 300), and stays open while the partition is;
 - DRC ran the kit's main decks; the extra rule set is left out (`decks.extra_rules = false`,
   as a release does over 10,000 cells), since one of its decks ran over 78 minutes alone;
 - the design is about 71,700 cells against an estimate of 31,000, mostly the trellis
