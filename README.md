@@ -22,17 +22,17 @@ partition with the pin fix of bea5505. `runs/signoff.csv` is written by `signoff
 | target | specification | measured | run, commit |
 |---|---|---|---|
 | throughput | at most 2,885 cycles a burst | 1,580 (workload, 24 contexts); 1,858 with every burst equalized | bench `workload`, 3c76bdd; sign-off `bench` in run 14 |
-| core clock, slow corner, 5% OCV, 250 ps, every mode | WNS >= 0 | partition -0.243 ns setup (45 endpoints); top +0.005 ns setup in every mode (the trellis), met | runs 14, 15 |
-| hold, every corner | >= 0 | partition +0.052 ns; top +0.048 ns, met | runs 14, 15 |
-| SRAM clock ahead of its registers (DR9) | at least 0.8 ns, slow | 1.081 ns partition, 1.217 ns top (flow's clock script) | runs 08, 10 |
-| flat timing across both levels, 3 modes, slow and fast | WNS >= 0 | `func` slow -0.243 ns (the partition's own miss); `cmb_off` and `shift` and every fast corner met, hold met at every corner (run 14: top -0.020 ns in `cmb_off`) | `make flat-timing`, runs 14, 15 |
-| flat utilization (DR10) | 52% | 52.3% on a 4,884 x 979.02 um core | run 08 (`make utilization`) |
-| cells | about 31,000 (estimate) | 71,749 at synthesis (top 57,659, partition 14,090) | sign-off `size`, run 14 |
-| workload power, typical corner | (none) | partition 28.16 mW; whole block 108.7 mW | sign-off `power`, runs 14, 15 |
-| IR drop, each rail, taps as sources | 0.8% | partition VSS 3.62 mV (0.30%), VDD_CMB 1.80 mV (0.15%); top VDD 8.93 mV (0.744%), VSS 8.58 mV (0.715%) | sign-off `ir`, runs 14, 15 |
-| coverage | 90% lines and branches | 99.4% / 98.8% top, 99.0% / 98.5% partition | sign-off `coverage`, run 14 |
-| mutants | 85% of 30, 70% of 20 control | 86.7% / 90% top, 93.3% / 95% partition | sign-off `mutants`, run 14 |
-| routing, DRC (main decks), LVS | clean | partition passes all three; top passes all three in run 15 (run 14 had 14 pins shorted to the supply via stacks, fixed in bea5505) | runs 14, 15 |
+| core clock, slow corner, 5% OCV, 250 ps, every mode | WNS >= 0 | partition -0.243 ns setup (45 endpoints); top +0.005 ns setup in every mode (the trellis), met | runs 14 (41eb944), 15 (bea5505) |
+| hold, every corner | >= 0 | partition +0.052 ns; top +0.048 ns, met | runs 14 (41eb944), 15 (bea5505) |
+| SRAM clock ahead of its registers (DR9) | at least 0.8 ns, slow | 1.081 ns partition, 1.217 ns top (flow's clock script) | runs 08, 10; 79c4a14 |
+| flat timing across both levels, 3 modes, slow and fast | WNS >= 0 | `func` slow -0.243 ns (the partition's own miss); `cmb_off` and `shift` and every fast corner met, hold met at every corner (run 14: top -0.020 ns in `cmb_off`) | `make flat-timing`, runs 14 (41eb944), 15 (bea5505) |
+| flat utilization (DR10) | 52% | 52.3% on a 4,884 x 979.02 um core | run 08 (`make utilization`); 79c4a14 |
+| cells | about 31,000 (estimate) | 71,749 at synthesis (top 57,659, partition 14,090) | sign-off `size`, run 14; 41eb944 |
+| workload power, typical corner | (none) | partition 28.16 mW; whole block 108.7 mW | sign-off `power`, runs 14 (41eb944), 15 (bea5505) |
+| IR drop, each rail, taps as sources | 0.8% | partition VSS 3.62 mV (0.30%), VDD_CMB 1.80 mV (0.15%); top VDD 8.93 mV (0.744%), VSS 8.58 mV (0.715%) | sign-off `ir`, runs 14 (41eb944), 15 (bea5505) |
+| coverage | 90% lines and branches | 99.4% / 98.8% top, 99.0% / 98.5% partition | sign-off `coverage`, run 14; 41eb944 |
+| mutants | 85% of 30, 70% of 20 control | 86.7% / 90% top, 93.3% / 95% partition | sign-off `mutants`, run 14; 41eb944 |
+| routing, DRC (main decks), LVS | clean | partition passes all three; top passes all three in run 15 (run 14 had 14 pins shorted to the supply via stacks, fixed in bea5505) | runs 14 (41eb944), 15 (bea5505) |
 
 ![IR drop of VDD_CMB in the partition](runs/ir_VDD_CMB.png)
 
