@@ -23,3 +23,8 @@ name = "*"
 modes = ["shift"]
 period_ns = 40.0
 uncertainty_ns = [0.05, 0.25]
+
+# Outline fixed at RTL freeze: the east 60% of the block at full height, 2,930.4 x 979.02 um
+[[goal]]
+figure = "die_area_um2"
+max = 2868921

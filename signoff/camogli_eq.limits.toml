@@ -71,3 +71,8 @@ load_ff = 20
 [[goal]]
 figure = "bench_burst_cycles"
 max = 2885
+
+# Outline fixed at RTL freeze from 52% flat utilization: 4,884 x 979.02 um, die equal to core
+[[goal]]
+figure = "die_area_um2"
+max = 4781534
