@@ -89,10 +89,17 @@ eq-eco:
 
 # One Liberty view a session, so that each corner gets its own clock-to-output. The final views come
 # from the ECO's database.
+# Views of the routed database are timed on sign-off's extraction of it, one SPEF a corner.
 CMB_ABSTRACT_VARIANT ?= eco
+CMB_VIEWS_SPEF = build/so/camogli_cmb_views
 cmb-abstract:
+ifeq ($(CMB_ABSTRACT_SOURCE),6_final)
+	rm -rf $(CMB_VIEWS_SPEF)
+	signoff run signoff/camogli_cmb.toml --only parasitics -D stage=$(CMB_ABSTRACT_VARIANT) -j 2 --out $(CMB_VIEWS_SPEF)
+endif
 	for corner in slow typ fast; do $(CMB_FLOW) FLOW_VARIANT=$(CMB_ABSTRACT_VARIANT) run RUN_SCRIPT=$(CURDIR)/flow/abstract.tcl \
-	  RUN_LOG_NAME_STEM=abstract_$(CMB_ABSTRACT_SOURCE)_$$corner ABSTRACT_SOURCE=$(CMB_ABSTRACT_SOURCE) CORNERS=$$corner || exit 1; done
+	  RUN_LOG_NAME_STEM=abstract_$(CMB_ABSTRACT_SOURCE)_$$corner ABSTRACT_SOURCE=$(CMB_ABSTRACT_SOURCE) CORNERS=$$corner \
+	  ABSTRACT_SPEF=$$(ls $(CURDIR)/$(CMB_VIEWS_SPEF)/parasitics/$${corner}_*.spef 2>/dev/null) || exit 1; done
 
 .PHONY: eq-synth eq-floorplan eq-gp eq-place eq-cts eq-grt eq-route eq-final
 eq-synth:

@@ -44,12 +44,19 @@ set clk_outside [at_mean_arrival clk]
 # most one clamp between, so the top-level side gets 5 ns and the partition keeps about 3 ns for the
 # short run from its west-edge pins to the registers beside them.
 set link_budget 5.0
-set link_inputs [get_ports {cmd_valid cmd_op[*] cmd_context[*] cmd_shift[*] wr_valid wr_data[*] rst_n}]
+set link_inputs [get_ports {cmd_valid cmd_op[*] cmd_context[*] cmd_shift[*] wr_valid wr_data[*]}]
 set link_outputs [get_ports {rd_req rd_valid rd_data[*] rd_done cmb_idle}]
 set_input_delay {*}$clk_outside -max $link_budget $link_inputs
 set_input_delay {*}$clk_outside -min 0.0 $link_inputs
 set_output_delay {*}$clk_outside -max $link_budget $link_outputs
 set_output_delay {*}$clk_outside -min 0.0 $link_outputs
+
+# The reset reaches about 2,400 registers across the partition, while its top-level side is one
+# register and a short buffered run (+3.5 ns of slack against the 5 ns split in run 15), so the
+# budget moves to the partition's side.
+set reset_budget 3.5
+set_input_delay {*}$clk_outside -max $reset_budget [get_ports rst_n]
+set_input_delay {*}$clk_outside -min 0.0 [get_ports rst_n]
 
 # Test and scan ports get a quarter of the clk period, as at the top level
 set test_budget [expr {$clk_period / 4}]

@@ -7,15 +7,19 @@ source $::env(SCRIPTS_DIR)/read_liberty.tcl
 set stem $::env(ABSTRACT_SOURCE)
 set stage [string index $stem 0]
 read_db $::env(RESULTS_DIR)/$stem.odb
-source $::env(PLATFORM_DIR)/setRC.tcl
+source $::env(CAMOGLI_FLOW)/layer_rc.tcl
 
 # Before placement the partition's inputs still drive their whole nets, 11.5 pF on rst_n, which no
 # driver at the top can take and which stops the top's timing-driven placement in repair. So the
 # ports are buffered here as placement will buffer them, in this session only.
+# A routed database is timed on sign-off's extraction at the view's corner (ABSTRACT_SPEF)
 if {$stage < 3} {
   buffer_ports -inputs
-} elseif {$stage >= 6 && [file exists $::env(RESULTS_DIR)/$stem.spef]} {
-  read_spef $::env(RESULTS_DIR)/$stem.spef
+} elseif {$stage >= 6} {
+  if {![info exists ::env(ABSTRACT_SPEF)] || ![file exists $::env(ABSTRACT_SPEF)]} {
+    utl::error FLW 2 "a view of a routed database needs sign-off's SPEF of its corner in ABSTRACT_SPEF"
+  }
+  read_spef $::env(ABSTRACT_SPEF)
 } else {
   estimate_parasitics -placement
 }

@@ -24,6 +24,8 @@ export SYNTH_MINIMUM_KEEP_SIZE = 2000
 export ABC_AREA = 1
 export REMOVE_ABC_BUFFERS = 1
 export PLATFORM_TCL = $(CAMOGLI_FLOW)setup.tcl
+# Wire estimates at each corner fitted to sign-off's extraction
+export LAYER_PARASITICS_FILE = $(CAMOGLI_FLOW)layer_rc.tcl
 export SYNTH_CANONICALIZE_TCL = $(CAMOGLI_FLOW)synth_canonicalize.tcl
 
 # Floorplan
@@ -44,7 +46,8 @@ export MACRO_PLACE_HALO = 0 0
 
 # Placement
 export PLACE_DENSITY = 0.55
-export POST_GLOBAL_PLACE_TCL = $(CAMOGLI_FLOW)place.tcl
+# Every SRAM signal input gets a buffer beside its pin (flow/sram_inputs.tcl)
+export POST_GLOBAL_PLACE_TCL = $(CAMOGLI_FLOW)sram_inputs.tcl
 # Chains are stitched by placement ahead of repair_design, which then buffers scan_en and long links
 export PRE_RESIZE_TCL = $(CAMOGLI_FLOW)scan_insert.tcl
 export POST_RESIZE_TCL = $(CAMOGLI_FLOW)place.tcl

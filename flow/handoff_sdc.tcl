@@ -4,7 +4,7 @@ source $::env(SCRIPTS_DIR)/load.tcl
 source_env_var_if_exists PLATFORM_TCL
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(RESULTS_DIR)/6_final.odb
-source $::env(PLATFORM_DIR)/setRC.tcl
+source $::env(CAMOGLI_FLOW)/layer_rc.tcl
 read_spef $::env(RESULTS_DIR)/6_final.spef
 set clock_tree_built 1
 read_sdc $::env(CAMOGLI_ROOT)/constraints/$::env(DESIGN_NAME).$::env(HANDOFF_MODE).sdc

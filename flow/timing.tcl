@@ -3,7 +3,7 @@
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(CHECK_ODB)
-source $::env(PLATFORM_DIR)/setRC.tcl
+source $::env(CAMOGLI_FLOW)/layer_rc.tcl
 
 # After global routing, from a global route of its own, since parasitics can't be estimated from the
 # saved guides (GRT-0008)

@@ -1,11 +1,12 @@
 # Hand-off views of the block for chip integration (scripts/handoff.py): the top's timing views one
-# corner a session and its LEF abstract, one SDC a sign-off mode, then GDS, netlists and SPEF of both
-# levels, all from the ECO stage, in build/handoff with a MANIFEST
+# corner a session on the whole sign-off run's extraction, its LEF abstract, one SDC a sign-off mode,
+# then GDS, netlists and SPEF of both levels, all from the ECO stage, in build/handoff with a MANIFEST
 HANDOFF = build/handoff
 .PHONY: handoff handoff-bad
 handoff:
 	for corner in slow typ fast; do $(EQ_FLOW) FLOW_VARIANT=$(ECO_VARIANT) run RUN_SCRIPT=$(CURDIR)/flow/abstract.tcl \
-	  RUN_LOG_NAME_STEM=abstract_6_final_$$corner ABSTRACT_SOURCE=6_final CORNERS=$$corner || exit 1; done
+	  RUN_LOG_NAME_STEM=abstract_6_final_$$corner ABSTRACT_SOURCE=6_final CORNERS=$$corner \
+	  ABSTRACT_SPEF=$$(ls $(CURDIR)/$(EQ_SIGNOFF)/parasitics/$${corner}_*.spef 2>/dev/null) || exit 1; done
 	for mode in func cmb_off shift; do $(EQ_FLOW) FLOW_VARIANT=$(ECO_VARIANT) run RUN_SCRIPT=$(CURDIR)/flow/handoff_sdc.tcl \
 	  RUN_LOG_NAME_STEM=handoff_sdc_$$mode HANDOFF_MODE=$$mode HANDOFF_SDC_OUT=$(CURDIR)/$(EQ_ECO)/handoff_$$mode.sdc || exit 1; done
 	$(PYTHON) scripts/handoff.py --out $(HANDOFF) --variant $(ECO_VARIANT) --cmb-variant $(CMB_VIEW_VARIANT)

@@ -62,9 +62,10 @@ input_ns = [0.0, 5.0]
 name = "wr_*"
 input_ns = [0.0, 5.0]
 
+# The reset keeps 3.5 ns on the top level's side (constraints/camogli_cmb.sdc)
 [[timing.port]]
 name = "rst_n"
-input_ns = [0.0, 5.0]
+input_ns = [0.0, 3.5]
 
 [[timing.port]]
 name = "rd_*"
