@@ -40,8 +40,7 @@ module camogli_eq_tb;
   localparam logic [7:0] OP_SEG_END = 8'h0E;
   localparam logic [7:0] OP_SINK = 8'h0F;
   localparam logic [7:0] OP_SOURCE = 8'h10;
-  localparam logic [7:0] OP_FIGURE_START = 8'h11;
-  localparam logic [7:0] OP_FIGURE_STOP = 8'h12;
+  localparam logic [7:0] OP_FIGURES = 8'h12;
   localparam logic [7:0] OP_CALIBRATE = 8'h13;
   localparam logic [7:0] OP_RESET = 8'h14;
   localparam logic [7:0] OP_RESET_IN_CMD = 8'h15;
@@ -314,6 +313,7 @@ module camogli_eq_tb;
     longint start;
     int length;
     logic [15:0] tuser;
+    logic [1:0] mark;
   } burst_request_t;
 
   burst_request_t burst_queue [$];
@@ -321,10 +321,15 @@ module camogli_eq_tb;
   int beats_sent = 0;
   longint tlast_cycle = 0;
   longint send_start_cycle = 0;
+
+  // steady state, from the TLAST of one marked burst to that of another
   bit figure_on = 1'b0;
   longint figure_times [$];
+  real steady_start_ns = -1.0;
+  real steady_end_ns = -1.0;
 
-  task automatic send_burst(input int id, input int length_override, input logic [15:0] tuser_override);
+  task automatic send_burst(input int id, input int length_override, input logic [15:0] tuser_override,
+                            input logic [1:0] mark);
     logic [63:0] descriptor;
     int offset;
     int length;
@@ -346,8 +351,17 @@ module camogli_eq_tb;
       beats_sent = i + 1;
     end
     tlast_cycle = cycle;
+    if (mark[0]) begin
+      figure_times.delete();
+      figure_on = 1'b1;
+      steady_start_ns = $realtime;
+    end
     if (figure_on)
       figure_times.push_back(cycle);
+    if (mark[1]) begin
+      figure_on = 1'b0;
+      steady_end_ns = $realtime;
+    end
   endtask
 
   // the next burst follows its predecessor's TLAST without an idle cycle
@@ -360,7 +374,7 @@ module camogli_eq_tb;
         repeat (request.gap) @(negedge clk);
         while (cycle < request.start)
           @(negedge clk);
-        send_burst(request.id, request.length, request.tuser);
+        send_burst(request.id, request.length, request.tuser, request.mark);
         source_busy = 1'b0;
       end else begin
         @(negedge clk);
@@ -368,13 +382,14 @@ module camogli_eq_tb;
     end
   end
 
-  task automatic queue_burst(input int id, input int gap, input longint start);
+  task automatic queue_burst(input int id, input int gap, input longint start, input logic [1:0] mark);
     burst_request_t request;
     request.id = id;
     request.gap = gap;
     request.start = start;
     request.length = 0;
     request.tuser = '0;
+    request.mark = mark;
     burst_queue.push_back(request);
   endtask
 
@@ -589,7 +604,7 @@ module camogli_eq_tb;
   task automatic post_action(input logic [63:0] word);
     logic [31:0] data;
     case (word[63:60])
-      4'd1: send_burst(int'(word[15:0]), 0, '0);
+      4'd1: send_burst(int'(word[15:0]), 0, '0, 2'b00);
       4'd2: begin
         reg_read(word[43:32], data);
         if (data !== word[31:0])
@@ -634,7 +649,7 @@ module camogli_eq_tb;
     repeat (2500) @(negedge clk);
     first = -1;
     last = -1;
-    queue_burst(id, 0, 0);
+    queue_burst(id, 0, 0, 2'b00);
     deadline = cycle + 30000;
     while (cycle < deadline) begin
       issued = cycle;
@@ -668,7 +683,7 @@ module camogli_eq_tb;
     bit busy;
     wait_source_idle();
     repeat (2500) @(negedge clk);
-    queue_burst(id, 0, 0);
+    queue_burst(id, 0, 0, 2'b00);
     wait_source_idle();
     target = tlast_cycle + window_start[slot] + (window_length[slot] * fraction) / 256;
     busy = 1'b0;
@@ -733,7 +748,7 @@ module camogli_eq_tb;
       if (((start + send_cycles + x) & 1) != 0)
         start++;
       request = start + send_cycles + x;
-      queue_burst(id, 0, start);
+      queue_burst(id, 0, start, 2'b00);
       wait_until(request);
       reg_write(CONTROL, control & ~32'h2, 4'hF, 0);
       wait_source_idle();
@@ -847,6 +862,7 @@ module camogli_eq_tb;
             request.start = 0;
             request.length = 1 + int'(next_random() % 200);
             request.tuser = next_random();
+            request.mark = 2'b00;
             burst_queue.push_back(request);
           end
         end
@@ -1155,6 +1171,22 @@ module camogli_eq_tb;
     $finish;
   endtask
 
+  // Throughput and the power window over the steady state. The window's ends are the
+  // simulation times that sign-off's power check reads.
+  task automatic steady_figures();
+    longint span;
+    int intervals;
+    if (figure_on || steady_start_ns < 0.0 || steady_end_ns < 0.0 || figure_times.size() < 2) begin
+      fail("steady state not marked by two sent bursts");
+      return;
+    end
+    span = figure_times[figure_times.size() - 1] - figure_times[0];
+    intervals = figure_times.size() - 1;
+    $display("FIGURE burst_cycles %0d", (span + intervals / 2) / intervals);
+    $display("FIGURE steady_start_ns %0d", longint'(steady_start_ns));
+    $display("FIGURE steady_end_ns %0d", longint'(steady_end_ns));
+  endtask
+
   // script interpreter
   task automatic run_script();
     int pc;
@@ -1201,7 +1233,7 @@ module camogli_eq_tb;
                              values[31:0], values[63:32]));
           end
         end
-        OP_BURST: queue_burst(int'(word[15:0]), int'(word[47:32]), 0);
+        OP_BURST: queue_burst(int'(word[15:0]), int'(word[47:32]), 0, word[49:48]);
         OP_WAIT_SENT: wait_source_idle();
         OP_EXPECT: expect_queue.push_back(int'(word[15:0]));
         OP_WAIT_OUT: wait_out(int'(word[31:0]));
@@ -1221,20 +1253,7 @@ module camogli_eq_tb;
         OP_SEG_END: segment_end(pc, word);
         OP_SINK: u_sink.set_mode(int'(word[3:0]), int'(word[15:8]));
         OP_SOURCE: u_source.set_gaps(word[3:0] == 0 ? 0 : 100 - (int'(word[15:8]) * 100) / 256, 32'h0);
-        OP_FIGURE_START: begin
-          figure_times.delete();
-          figure_on = 1'b1;
-        end
-        OP_FIGURE_STOP: begin
-          figure_on = 1'b0;
-          if (figure_times.size() < 2) begin
-            fail("throughput: fewer than two bursts accepted");
-          end else begin
-            longint span;
-            span = figure_times[figure_times.size() - 1] - figure_times[0];
-            $display("FIGURE burst_cycles %0d", (span + (figure_times.size() - 1) / 2) / (figure_times.size() - 1));
-          end
-        end
+        OP_FIGURES: steady_figures();
         OP_CALIBRATE: calibrate(int'(word[3:0]), int'(word[31:16]));
         OP_RESET: begin
           reset_pulse(int'(word[1:0]), int'(word[31:16]), script_mem[pc]);
@@ -1253,7 +1272,7 @@ module camogli_eq_tb;
           if (!u_sink.stalled())
             fail("no output burst in progress for the mid-stream reset");
           wait_source_idle();
-          queue_burst(int'(word[31:16]), 0, 0);
+          queue_burst(int'(word[31:16]), 0, 0, 2'b00);
           while (beats_sent < int'(word[15:8]) && cycle < deadline + 40000)
             @(negedge clk);
           reset_pulse(int'(word[1:0]), int'(word[47:32]), script_mem[pc]);

@@ -20,7 +20,7 @@ OP = {
     "WRITE": 0x01, "READ": 0x02, "WRITE_READ": 0x03, "BURST": 0x04, "WAIT_SENT": 0x05,
     "EXPECT": 0x06, "WAIT_OUT": 0x07, "WAIT_CLK": 0x08, "WAIT_POWER": 0x09, "COUNTERS": 0x0A,
     "BASE": 0x0B, "BASE_ZERO": 0x0C, "SEG_BEGIN": 0x0D, "SEG_END": 0x0E, "SINK": 0x0F,
-    "SOURCE": 0x10, "FIGURE_START": 0x11, "FIGURE_STOP": 0x12, "CALIBRATE": 0x13, "RESET": 0x14,
+    "SOURCE": 0x10, "FIGURES": 0x12, "CALIBRATE": 0x13, "RESET": 0x14,
     "RESET_IN_CMD": 0x15, "RESET_MIDSTREAM": 0x16, "GLITCH": 0x17, "GLITCH_IN_CMD": 0x18,
     "OFF_ON": 0x19, "DRAIN_SWEEP": 0x1A, "DR1_CHECK": 0x1B, "CHECK_NO_READY": 0x1C,
     "RANDOM_PHASE": 0x1D, "RESET_CHECK": 0x1E, "XFER_SWEEP": 0x1F, "QUIET": 0x20,
@@ -134,9 +134,9 @@ class Case:
             return None
         return self.add_expect(result[0], result[1])
 
-    def send(self, burst_id, gap=0):
+    def send(self, burst_id, gap=0, mark=0):
         expect = self.run_model(burst_id)
-        self.op("BURST", (gap << 32) | burst_id)
+        self.op("BURST", (mark << 48) | (gap << 32) | burst_id)
         if expect is not None:
             self.op("EXPECT", expect)
         return expect
@@ -307,42 +307,47 @@ def setup(case, tsc=0, soft_shift=2, power=True):
 
 
 def gen_workload():
-    """Every context combining two-repetition blocks among single bursts, source and sink never idle."""
+    """Peak load: all 24 contexts combine two-repetition blocks, source and sink never idle."""
     case = Case("workload")
     rng = source.make_rng(101)
     setup(case, tsc=5, soft_shift=2)
-    carriers = {}
+    reps = 2
+    frames = 7
+    carriers = []
     for timeslot in range(8):
-        picks = rng.sample(range(24), 9)
-        carriers[timeslot] = picks
-        for slot in range(3):
-            case.schedule(3 * timeslot + slot, picks[slot], 2, 1)
-    channels = {}
-    bits = {}
-    order = []
-    for frame in range(2):
-        for timeslot in range(8):
-            lineup = list(carriers[timeslot])
-            rng.shuffle(lineup)
-            for carrier in lineup:
-                key = (timeslot, carrier)
-                if carrier in carriers[timeslot][:3]:
-                    if key not in channels:
-                        channels[key] = Channel(rng, 1.5)
-                        bits[key] = source.burst_bits(rng, 5)
-                    words, _ = make_burst(rng, 5, channels[key], 18.0, bits=bits[key])
-                    order.append(case.add_burst(words, source.tuser(carrier, timeslot, frame, rng.randrange(16))))
-                else:
-                    order.append(single(case, rng, carrier, timeslot, frame, snr_db=rng.choice((8.0, 14.0, 25.0)),
-                                        interferer_db=rng.choice((None, 12.0))))
-    case.op("FIGURE_START")
-    for burst_id in order:
-        case.send(burst_id)
+        for slot, carrier in enumerate(rng.sample(range(24), 3)):
+            case.schedule(3 * timeslot + slot, carrier, reps, 1)
+            carriers.append((timeslot, carrier))
+
+    # Even contexts open their blocks in even frames and odd ones in odd frames, so that
+    # first and last repetitions alternate and the mac gets a block every second burst.
+    # Frame 0 and the last frame hold only the blocks that fit.
+    blocks = {}
+    lineups = []
+    for frame in range(frames):
+        lineup = []
+        for context, (timeslot, carrier) in enumerate(carriers):
+            rep = (frame - context) % reps
+            if frame - rep < 0 or frame - rep + reps > frames:
+                continue
+            if rep == 0:
+                blocks[context] = (Channel(rng, 1.5), source.burst_bits(rng, 5), rng.choice((8.0, 14.0, 18.0, 25.0)))
+            channel, bits, snr_db = blocks[context]
+            words, _ = make_burst(rng, 5, channel, snr_db, bits=bits, interferer_db=rng.choice((None, 12.0)))
+            lineup.append(case.add_burst(words, source.tuser(carrier, timeslot, rep, rng.randrange(16))))
+        lineups.append(lineup)
+
+    # steady state from the end of the first full frame to the end of the last one
+    for frame, lineup in enumerate(lineups):
+        for burst_id in lineup[:-1]:
+            case.send(burst_id)
+        case.send(lineup[-1], mark=(1 if frame == reps - 1 else 0) | (2 if frame == frames - reps else 0))
     case.op("WAIT_SENT")
-    case.op("FIGURE_STOP")
+    case.op("FIGURES")
     case.wait_out(400000)
     case.counters()
-    assert case.dev.counters["blocks_combined"] == 24
+    assert case.dev.counters["invalid_context"] == 0
+    assert case.dev.counters["bursts_out"] == case.dev.counters["blocks_combined"] == len(case.bursts) // 2
     for context in range(24):
         case.read(SCHED + 4 * context)
     case.save()
