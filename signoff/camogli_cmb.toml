@@ -49,6 +49,8 @@ name = "RM_IHPSG13_1P_256x16_c2_bm_bist"
 # and 92.5% of the die, ground at 50, 70 and 90%, each at mid-height on its TopMetal1 strap
 [power]
 mode = "func"
+from_ns = "steady_start_ns"
+to_ns = "steady_end_ns"
 sources.VDD_CMB = [["TopMetal1", 366.3, 489.51], ["TopMetal1", 1098.9, 489.51], ["TopMetal1", 1831.5, 489.51], ["TopMetal1", 2564.1, 489.51]]
 sources.VSS = [["TopMetal1", 488.4, 489.51], ["TopMetal1", 1465.2, 489.51], ["TopMetal1", 2442.0, 489.51]]
 

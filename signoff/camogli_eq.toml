@@ -94,6 +94,8 @@ lib = { slow = "build/flow/camogli_cmb/results/ihp-sg13g2/camogli_cmb/$cmb_views
 # 62.5, 77.5 and 92.5%
 [power]
 mode = "func"
+from_ns = "steady_start_ns"
+to_ns = "steady_end_ns"
 sources.VDD = [["TopMetal1", 488.4, 489.51], ["TopMetal1", 1465.2, 489.51]]
 sources.VSS = [["TopMetal1", 529.1, 489.51], ["TopMetal1", 1505.9, 489.51], ["TopMetal1", 2442.0, 489.51], ["TopMetal1", 3418.8, 489.51], ["TopMetal1", 4395.6, 489.51]]
 sources.VDD_CMB = [["TopMetal1", 2319.9, 489.51], ["TopMetal1", 3052.5, 489.51], ["TopMetal1", 3785.1, 489.51], ["TopMetal1", 4517.7, 489.51]]
