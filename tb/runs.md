@@ -10,7 +10,7 @@ edges. `tb/run_bench.sh` builds the bench once and runs the list below.
 
 | run | what it covers | design review |
 |---|---|---|
-| `+test=workload` | 144 bursts in two frames of eight timeslots: all 24 contexts combine two-repetition blocks among single bursts (120 of the 144 bursts are equalized), source and sink never idle; prints `FIGURE burst_cycles` (mean clk cycles between accepted bursts); power workload | |
+| `+test=workload` | peak load: 144 bursts over seven frames in which all 24 contexts combine two-repetition blocks, even contexts opening their blocks in even frames and odd ones in odd frames, so that first and last repetitions alternate and every second burst is equalized (72 outputs); source and sink never idle; prints `FIGURE burst_cycles`, `steady_start_ns` and `steady_end_ns` over the steady state; power workload | |
 | `+test=single` | single bursts with every TSC, soft_shift 0 to 15, SNR 0 to 40 dB with interferers, zero, full-scale and rail-to-rail samples, lengths 1 to 520 beats (overlong counted), TUSER taken from the first beat, R = 1 contexts, r >= R, domain off | |
 | `+test=combine` | blocks of 4 and 16 on a dispersive channel against one burst at the combined SNR (hard decisions and soft magnitude), a full-scale 16-repetition block at 45 degree rotations, two blocks back to back in one context, full-scale noise summed 16 times with shift 0, interleaved contexts of one timeslot, R = 2 and 3, shift other than log2 R; blocks at 0 dB whose correlation is exactly zero (repetition 0 all zero, repetition 0 on antenna 0 alone against repetition 1 on antenna 1 alone, a later repetition all zero), so a phase other than 0 for the zero vector changes soft bits | DR1, DR2, DR12 |
 | `+test=midblock` | repetitions 0 and 1 while off, then on; power-up racing a block (every outcome); schedule rewrite and move in mid-block; schedule write racing a block | DR3 |
@@ -20,6 +20,22 @@ edges. `tb/run_bench.sh` builds the bench once and runs the list below.
 | `+test=power` | off, on, off; off then on at once and on then off at once; power-good glitch while on and idle, while powering up, during an accumulation and during a write-back; a power-down request during an accumulation; a slower rail; every power-up follows a power-good low | DR7 |
 | `+test=backpressure` | random `m_axis_tready`, a 15,000-cycle stall of the sink, input gaps, slow AXI4-Lite response ready, single and combined bursts | |
 | `+test=registers` | reset values, every RW field in all AW/W orders and byte strobes, read-only and unmapped addresses, a write and a read of one register at once, `CONTROL.enable`; `test_mode` with `scan_en` low while on: registers reachable with `aresetn` high, `s_axis_tready` low one `clk` edge after `rst_n` falls and a waiting `RVALID` dropped one `aclk` edge after `aresetn` falls, then a reset of both domains and a burst | |
+
+The workload's steady state runs from the TLAST of the last burst of the first full frame
+to that of the last full frame (four frames, 96 bursts). The bench prints its ends in ns of
+simulation time, and both sign-off configurations average power over that window by
+FIGURE name, so reset, power-up and the draining tail are left out. Sign-off simulates
+`clk` at the SDC's 8.333 ns. On RTL the window is 265,346 to 1,186,003 ns, and
+`burst_cycles` over it is 1,151 (`tb/run_bench.sh` on RTL).
+
+Each pair of repetitions keeps ingress, staging and the combiner busy for about 2,300
+cycles, longer than the mac's 1,890 or so, so the front end binds in this run. A temporary
+monitor (not part of the bench) saw the mac busy in 81% of the window's cycles and the
+combining command in 71%, against 98% and 17% in the earlier workload of single bursts
+and blocks. Power on `VDD` may therefore come out below that of a mac-bound stream.
+For the same reason `burst_cycles` from this run is not the worst case of throughput.
+A stream of single bursts, all equalized, took 1,893 cycles a burst in the same
+monitor, which the bench does not measure.
 
 DR6 (scan shift) is covered by the scan simulation and DR8 to DR11 by the flow and sign-off
 checks, not by this testbench.
