@@ -1,6 +1,7 @@
 # Hand-off views of the block for chip integration (scripts/handoff.py): the top's timing views one
-# corner a session and its LEF abstract, one SDC a sign-off mode, then GDS, netlists and SPEF of both
-# levels, all from the ECO stage, in build/handoff with a MANIFEST
+# corner a session and its LEF abstract, one SDC a sign-off mode, the GDS, all from the ECO stage, the
+# UPF, and the netlists and each corner's SPEF of both levels from their whole sign-off runs, in
+# build/handoff with a MANIFEST
 HANDOFF = build/handoff
 .PHONY: handoff handoff-bad
 handoff:
@@ -10,7 +11,8 @@ handoff:
 	  RUN_LOG_NAME_STEM=handoff_sdc_$$mode HANDOFF_MODE=$$mode HANDOFF_SDC_OUT=$(CURDIR)/$(EQ_ECO)/handoff_$$mode.sdc || exit 1; done
 	$(PYTHON) scripts/handoff.py --out $(HANDOFF) --variant $(ECO_VARIANT) --cmb-variant $(CMB_VIEW_VARIANT)
 
-# The hand-off check must reject a top LEF that has lost its VDD_CMB pin
+# The hand-off check must reject a top LEF that has lost its VDD_CMB pin, and a UPF that has lost its
+# VDD_CMB supply port
 handoff-bad:
 	mkdir -p build
 	sed '/^  PIN VDD_CMB$$/,/^  END VDD_CMB$$/d' $(EQ_ECO)/camogli_eq.lef > build/handoff_bad.lef
@@ -19,3 +21,27 @@ handoff-bad:
 	  --top-lef build/handoff_bad.lef > build/handoff_bad.log 2>&1
 	cat build/handoff_bad.log
 	grep -q "HANDOFF FAIL: .*no supply pin VDD_CMB" build/handoff_bad.log
+	sed '/^create_supply_port VDD_CMB /d' upf/camogli_eq.upf > build/handoff_bad.upf
+	! cmp -s build/handoff_bad.upf upf/camogli_eq.upf
+	! $(PYTHON) scripts/handoff.py --out build/handoff_bad --variant $(ECO_VARIANT) --cmb-variant $(CMB_VIEW_VARIANT) \
+	  --upf build/handoff_bad.upf > build/handoff_bad_upf.log 2>&1
+	cat build/handoff_bad_upf.log
+	grep -q "HANDOFF FAIL: .*no supply port VDD_CMB" build/handoff_bad_upf.log
+
+# The top's Liberty views held arc by arc to flat timing of both levels on sign-off's netlists and
+# each corner's SPEF, one sta session a corner (scripts/check_timing_model.py)
+MODEL_CHECK = build/model_check
+.PHONY: model-check model-check-bad
+model-check:
+	$(PYTHON) scripts/check_timing_model.py --views $(HANDOFF)/lib --work $(MODEL_CHECK)
+
+# The model check must reject a slow view whose setup constraint on s_axis_tdata[11] is 0.1 ns too large
+model-check-bad:
+	mkdir -p build
+	awk -f tests/cases/model_bad.awk $(HANDOFF)/lib/camogli_eq_slow.lib > build/model_bad.lib
+	! cmp -s build/model_bad.lib $(HANDOFF)/lib/camogli_eq_slow.lib
+	! $(PYTHON) scripts/check_timing_model.py --views $(HANDOFF)/lib --view slow=build/model_bad.lib --corners slow \
+	  --work build/model_check_bad > build/model_check_bad.log 2>&1
+	cat build/model_check_bad.log
+	grep -q "^MODEL FAIL" build/model_check_bad.log
+	grep -F "setup s_axis_tdata[11] rise at clk rising: view" build/model_check_bad/slow.faults

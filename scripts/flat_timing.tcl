@@ -32,8 +32,7 @@ if {$parasitics eq "none"} {
 }
 
 # Files
-set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
-set sram $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
+source [file dirname [info script]]/flat_design.tcl
 set corner_name [dict get {slow slow_1p08V_125C fast fast_1p32V_m40C} $corner]
 # The final netlists and each corner's parasitics are those that the whole sign-off run of each level
 # exported and extracted from its final database (build/signoff/LEVEL)
@@ -49,12 +48,7 @@ if {$stage eq "final"} {
 }
 set top_spef [setting TOP_SPEF $top_signoff/parasitics/$corner_name.spef]
 set cmb_spef [setting CMB_SPEF $cmb_signoff/parasitics/$corner_name.spef]
-set sram_corner [dict get {slow slow_1p08V_125C fast fast_1p32V_m55C} $corner]
-set libraries [list $platform/lib/sg13g2_stdcell_$corner_name.lib]
-foreach macro {RM_IHPSG13_1P_256x48_c2_bm_bist RM_IHPSG13_1P_256x16_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist
-  RM_IHPSG13_1P_256x64_c2_bm_bist} {
-  lappend libraries $sram/${macro}_$sram_corner.lib
-}
+set libraries [flat_libraries $corner]
 set files [concat $libraries $top_netlist $cmb_netlist constraints/camogli_eq.$mode.sdc]
 if {$parasitics eq "spef"} {
   lappend files $top_spef $cmb_spef
@@ -65,19 +59,9 @@ foreach file $files {
   }
 }
 
-# Both levels' netlists, linked flat. The partition's Liberty view is not read, so its own cells are timed.
-if {[catch {
-  foreach library $libraries {
-    read_liberty $library
-  }
-  read_verilog $top_netlist
-  read_verilog $cmb_netlist
-  link_design camogli_eq
-} message]} {
+# Both levels' netlists, linked flat
+if {[catch {read_flat_design $libraries $top_netlist $cmb_netlist} message]} {
   fail "reading the design: $message"
-}
-if {[get_cells -quiet u_cmb] eq "" || [llength [get_cells -quiet u_cmb/*]] == 0} {
-  fail "u_cmb was not linked to the partition's netlist"
 }
 
 # Parasitics of each level, the partition's at its instance
