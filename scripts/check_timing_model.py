@@ -20,10 +20,6 @@ SUPPLY_PINS = {"VDD", "VDD_CMB", "VSS"}
 KINDS = {"setup": "setup", "hold": "hold", "clock_to_output": "clock to output",
          "combinational": "combinational", "clock_tree": "clock tree"}
 
-# The SPEF's antenna diodes are physical-only cells that the final netlists leave out
-DIODE = re.compile(r"^Warning 16(48|50): .* \(instance ANTENNA_[0-9]*:A|net ANTENNA_[0-9]*\) not found\.$")
-
-
 class Failure(Exception):
     pass
 
@@ -215,12 +211,14 @@ def measure(corner, work, top_signoff, cmb_signoff):
     errors = [line for line in lines if line.startswith("MODEL CHECK ERROR")]
     if result.returncode != 0 or errors or "MODEL CHECK MEASURED: " + corner not in lines:
         raise Failure(f"{corner}: flat session failed ({errors[0] if errors else f'exit {result.returncode}'}), see {log}")
-    warnings = [line for line in lines if re.match(r"^(Warning|Error)", line) and not DIODE.match(line)]
+    warnings = [line for line in lines if re.match(r"^(Warning|Error)", line)]
     if warnings:
         raise Failure(f"{corner}: {len(warnings)} warnings in {log}, first: {warnings[0]}")
     arcs, ports, ended = {}, {}, False
     for number, line in enumerate(open(arcs_file).read().splitlines(), 1):
         if match := ARC.match(line):
+            if match.group(1, 2, 3, 4) in arcs:
+                raise Failure(f"{arcs_file}:{number}: arc measured twice: {line}")
             arcs[match.group(1, 2, 3, 4)] = float(match.group(5))
         elif match := PORT.match(line):
             ports[match.group(2)] = match.group(1)

@@ -61,7 +61,7 @@ set_clock_latency -source 0 [all_clocks]
 
 # write_timing_model sets the port delays and the derates aside while it measures, so the derates go
 # here too. The port delays stay, since the SDC's helper refuses to remove a delay with a reference
-# pin; every figure below is taken from the port's own arrival instead. The load of 20 fF on the
+# pin; every figure below is taken from the port's own arrival instead. The SDC's load on the
 # outputs stays as well, and the views' tables are read at that load.
 unset_timing_derate
 
