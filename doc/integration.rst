@@ -47,9 +47,15 @@ Hand-off views
 
 ``make handoff`` writes the views to ``build/handoff`` with a ``MANIFEST`` of their SHA-256
 sums and the commit: the GDS (the partition merged in), the LEF abstract with the VDD,
-VDD_CMB and VSS pins, Liberty at the slow, typical and fast corners, the netlists and SPEF
-of both levels (the partition's at instance ``u_cmb``), and one self-contained SDC for each
-of the modes ``func``, ``cmb_off`` and ``shift``. All come from the ECO stage of each level.
+VDD_CMB and VSS pins, Liberty at the slow, typical and fast corners, one self-contained SDC
+for each of the modes ``func``, ``cmb_off`` and ``shift``, and the UPF. These come from the
+ECO stage of each level.
+
+The netlists and SPEF of both levels come from each level's whole sign-off run, with one
+SPEF for each corner as sign-off extracted it (``spef/camogli_eq.slow_1p08V_125C.spef`` and
+so on). The partition's SPEF is read at instance ``u_cmb``. The netlist is the one that the
+extraction read, so it keeps the antenna diodes that the SPEF names. The flow's own netlist
+leaves them out and would not match the SPEF net for net.
 
 Timing model
 ------------
@@ -59,3 +65,40 @@ the block are not in it, including those between ``clk`` and ``aclk``. Port budg
 those of the specification: 3.75 ns on ``s_axis_*``, 3.3 ns on ``m_axis_*`` and 8.3 ns on
 ``s_axil_*`` and ``cmb_pwr_en``, each counted from the mean clock arrival at the block's
 port registers, with ``cmb_pwr_good`` asynchronous.
+
+``make model-check`` holds each corner's view to flat timing of both levels in sta, on the
+netlists and SPEF of the sign-off runs. The constraints are read as the views were written:
+the flow's SDC without the driving cell, propagated clocks from the ports with no source
+latency, and no derates. Every arc of the view is compared with its flat figure:
+
+.. list-table::
+   :header-rows: 1
+
+   * - arc
+     - flat figure
+   * - setup and hold at an input, against each clock that captures it
+     - data delay from the port, less the capture clock's latency, plus the register's
+       setup or hold time (recovery and removal included), worst over the registers
+   * - clock to output
+     - arrival at the port from the clock's edge, at 20 fF beyond the pin's own load
+   * - input to output (``test_mode`` to ``cmb_pwr_en`` and ``scan_out[11:8]``)
+     - the longest delay, false path or not
+   * - clock tree (``min_clock_tree_path``, ``max_clock_tree_path``)
+     - earliest and latest latency at the sinks, as ``report_clock_latency`` gives it
+
+A view passes when every arc is within 50 ps of flat timing and no arc is found on one
+side only. Hold repair and the ECO's setup repair leave 50 ps on every path, so a larger
+error in the view can hide a violation at chip level. The views of run 15 do not pass
+(*Hand-off views held to flat timing*, in the run records). Until they are written again,
+the chip team should know that:
+
+- the typical view was written without the partition's Liberty and lacks every arc
+  through it (``scan_in[11:8]`` and ``scan_out[11:8]``), and its ``scan_en`` setup is
+  0.63 ns short;
+- the latest clock-tree latency of ``clk`` is 1.23 ns at the slow corner against 4.76 ns
+  at the partition's registers, so the chip's tree must not be balanced on it;
+- the views carry the flow's nominal extraction, so at the slow corner they are up to
+  0.39 ns optimistic on the reset, test and scan ports and up to 0.11 ns on the functional
+  ports, and at the fast corner up to 0.17 ns pessimistic, except for the setup of
+  ``scan_in[11:8]`` and the hold of ``scan_en`` at ``aclk`` (up to 0.065 ns optimistic);
+- the supplies are plain input pins in the views, with no ``pg_pin``.

@@ -152,3 +152,12 @@ global routing's total, DRC the detailed router's count, area the standard cell 
      - 
      - 0
      - 1,010,915
+   * - `16 <16_model_check.rst>`_ hand-off views held to flat timing
+     - 2026-12-25
+     - run 15's hand-off views, model check (fails)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 

@@ -78,6 +78,7 @@ which is the project's sign-off: only its `SIGNOFF PASS` counts as signed off.
 | `make signoff` | both levels from RTL to GDS through the ECO stage, the whole sign-off run of each level (recorded in `runs/signoff.csv`), the hand-off views and the project's checks; about 2 h 20 min |
 | `make cmb-final`, `make eq-final` | the partition, then the top, to GDS; `cmb-eco`, `eq-eco` then repair on sign-off's extraction |
 | `make handoff` | the hand-off views in `build/handoff` with a `MANIFEST` |
+| `make model-check` | the top's Liberty views against flat timing of both levels on sign-off's netlists and SPEF, arc by arc at each corner; `model-check-bad` shows it failing |
 | `make signoff-early` | `signoff run --early` on both levels |
 | `make project-checks` | the project's own checks: reset X simulation, sequencing simulation, flat timing, scan flush, UPF; `flat-timing-bad`, `handoff-bad`, `upf-check-bad` show them failing |
 | `make pictures` | the layout picture and IR maps in `runs/` |
