@@ -67,8 +67,13 @@ the arc. At slow the views are optimistic, by up to 0.39 ns on the reset, test a
 and up to 0.11 ns on the functional ports (``s_axis_tvalid``, ``m_axis_tready``). At fast
 they are pessimistic by up to 0.17 ns, but for the setup of ``scan_in[11:8]``, which runs
 through the partition's view, and the hold of ``scan_en`` at ``aclk``, up to 0.065 ns
-optimistic. The clock-to-output arcs are also read on a lumped
-load, which puts them 14 to 76 ps above flat timing at the typical corner.
+optimistic.
+
+The clock-to-output arcs are 14 to 76 ps above flat timing even at the typical corner. We
+checked on a wrapper netlist that sta reads a view's table at the SDC's 20 fF plus the pin's
+own capacitance, which is where the check reads it. For ``m_axis_tuser[11]`` flat timing
+gives the same arrival at 0 and 20 fF, since its output buffer sees a 1.0 ns input slew,
+while the view's table rises by 85 ps over the same range. We have not traced this further.
 
 The typical view was written in a session that had no Liberty for the partition, because
 the top's flow configuration adds the partition's slow and fast views only. Its 24 arcs

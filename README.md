@@ -57,6 +57,10 @@ listed misses); top **OPEN** (run 15, second sign-off of its database with the p
 - the top misses slew on 2 SRAM data inputs (0.658 ns against 0.595) and capacitance on 7 buffers of placement (355 fF against 300), and stays open while the partition is;
 - DRC ran the kit's main decks; the extra rule set is left out (`decks.extra_rules = false`,
   as a release does over 10,000 cells), since one of its decks ran over 78 minutes alone;
+- the top's hand-off Liberty views fail the model check against flat timing at every
+  corner (run 16): written on the flow's nominal extraction, the typical one without the
+  partition's Liberty, and with the latest clock-tree latency of `clk` at 1.23 ns against
+  4.76 ns at the registers;
 - the design is about 71,700 cells against an estimate of 31,000, mostly the trellis
   (a one-step-a-cycle 16-state add-compare-select), so `LANES` is 3;
 - six mutant survivors at the top and three in the partition; four are reasoned
