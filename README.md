@@ -57,6 +57,10 @@ listed misses); top **OPEN** (run 15, second sign-off of its database with the p
 - the top misses slew on 2 SRAM data inputs (0.658 ns against 0.595) and capacitance on 7 buffers of placement (355 fF against 300), and stays open while the partition is;
 - DRC ran the kit's main decks; the extra rule set is left out (`decks.extra_rules = false`,
   as a release does over 10,000 cells), since one of its decks ran over 78 minutes alone;
+- the top's hand-off Liberty views fail the model check against flat timing at every
+  corner (run 16): written on the flow's nominal extraction, the typical one without the
+  partition's Liberty, and with the latest clock-tree latency of `clk` at 1.23 ns against
+  4.76 ns at the registers;
 - the design is about 71,700 cells against an estimate of 31,000, mostly the trellis
   (a one-step-a-cycle 16-state add-compare-select), so `LANES` is 3;
 - six mutant survivors at the top and three in the partition; four are reasoned
@@ -78,6 +82,7 @@ which is the project's sign-off: only its `SIGNOFF PASS` counts as signed off.
 | `make signoff` | both levels from RTL to GDS through the ECO stage, the whole sign-off run of each level (recorded in `runs/signoff.csv`), the hand-off views and the project's checks; about 2 h 20 min |
 | `make cmb-final`, `make eq-final` | the partition, then the top, to GDS; `cmb-eco`, `eq-eco` then repair on sign-off's extraction |
 | `make handoff` | the hand-off views in `build/handoff` with a `MANIFEST` |
+| `make model-check` | the top's Liberty views against flat timing of both levels on sign-off's netlists and SPEF, arc by arc at each corner; `model-check-bad` shows it failing |
 | `make signoff-early` | `signoff run --early` on both levels |
 | `make project-checks` | the project's own checks: reset X simulation, sequencing simulation, flat timing, scan flush, UPF; `flat-timing-bad`, `handoff-bad`, `upf-check-bad` show them failing |
 | `make pictures` | the layout picture and IR maps in `runs/` |
