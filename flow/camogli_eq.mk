@@ -14,6 +14,7 @@ CMB_RESULTS = $(CAMOGLI_ROOT)/build/flow/camogli_cmb/results/ihp-sg13g2/camogli_
 export ADDITIONAL_LEFS += $(CMB_RESULTS)/camogli_cmb.lef
 export ADDITIONAL_SLOW_LIBS += $(CMB_RESULTS)/camogli_cmb_slow.lib
 export ADDITIONAL_FAST_LIBS += $(CMB_RESULTS)/camogli_cmb_fast.lib
+export ADDITIONAL_TYP_LIBS += $(CMB_RESULTS)/camogli_cmb_typ.lib
 export ADDITIONAL_GDS += $(CMB_RESULTS)/6_final.gds
 
 # The partition's insertion delay, which the top's tree is balanced against (flow/cts.tcl)
