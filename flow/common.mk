@@ -46,8 +46,8 @@ export MACRO_PLACE_HALO = 0 0
 
 # Placement
 export PLACE_DENSITY = 0.55
-# Every SRAM signal input gets a buffer beside its pin (flow/sram_inputs.tcl)
-export POST_GLOBAL_PLACE_TCL = $(CAMOGLI_FLOW)sram_inputs.tcl
+# Buffers beside the SRAM pins (flow/sram_pins.tcl)
+export POST_GLOBAL_PLACE_TCL = $(CAMOGLI_FLOW)sram_pins.tcl
 # Chains are stitched by placement ahead of repair_design, which then buffers scan_en and long links
 export PRE_RESIZE_TCL = $(CAMOGLI_FLOW)scan_insert.tcl
 export POST_RESIZE_TCL = $(CAMOGLI_FLOW)place.tcl

@@ -77,3 +77,5 @@ foreach name {VDD_CMB VSS} {
     }
   }
 }
+
+source $::env(CAMOGLI_FLOW)/pdn_ties.tcl
