@@ -18,3 +18,7 @@ export ADDITIONAL_GDS += $(CMB_RESULTS)/6_final.gds
 
 # The partition's insertion delay, which the top's tree is balanced against (flow/cts.tcl)
 export CAMOGLI_BLOCK_LATENCY = $(CMB_RESULTS)/camogli_cmb_slow.latency
+
+# Global routing reads the layer settings (flow/route.tcl) and then puts antenna diodes at the
+# partition's edge (flow/cmb_diodes.tcl), since its abstract carries no antenna values
+export PRE_GLOBAL_ROUTE_TCL = $(CAMOGLI_FLOW)route_eq.tcl
