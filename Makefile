@@ -221,3 +221,4 @@ clean-flow:
 
 include mk/verify.mk
 include mk/handoff.mk
+include mk/antenna.mk
