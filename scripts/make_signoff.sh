@@ -41,12 +41,17 @@ wait $cmb_signoff || failed="$failed cmb-signoff"
 echo "camogli_cmb: $(verdict $LOGS/cmb-signoff.log)"
 [ $eq_built -eq 0 ] || { echo "make signoff: the top did not reach GDS"; exit 1; }
 
+# The strict antenna deck reads the top's GDS for half an hour or more, beside the top's sign-off
+stage antenna-strict make --no-print-directory antenna-strict &
+antenna=$!
 stage eq-signoff signoff run signoff/camogli_eq.toml -j $JOBS --record
 echo "camogli_eq: $(verdict $LOGS/eq-signoff.log)"
 stage handoff make --no-print-directory handoff
-for check in upf-check xprop seq-sim scan-flush flat-timing flat-timing-bad handoff-bad; do
+for check in upf-check xprop seq-sim scan-flush flat-timing flat-timing-bad handoff-bad model-check model-check-bad \
+  antenna-strict-bad; do
   stage $check make --no-print-directory $check
 done
+wait $antenna || failed="$failed antenna-strict"
 
 echo "verdicts: camogli_cmb $(verdict $LOGS/cmb-signoff.log | cut -d' ' -f2), camogli_eq $(verdict $LOGS/eq-signoff.log | cut -d' ' -f2)"
 [ -n "$failed" ] && echo "failed:$failed"
