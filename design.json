@@ -91,7 +91,8 @@
    "+test=drain",
    "+test=power",
    "+test=backpressure",
-   "+test=registers"
+   "+test=registers",
+   "+test=latency"
   ],
   "defines": [
    "FUNCTIONAL"

@@ -63,6 +63,8 @@ module camogli_eq_tb;
   localparam logic [7:0] OP_AXIL_SLOW = 8'h27;
   localparam logic [7:0] OP_OFF_IN_CMD = 8'h28;
   localparam logic [7:0] OP_TEST_MODE = 8'h29;
+  localparam logic [7:0] OP_TIMING_BEGIN = 8'h2A;
+  localparam logic [7:0] OP_TIMING_END = 8'h2B;
   localparam logic [7:0] OP_END = 8'h25;
 
   // clocks
@@ -434,6 +436,74 @@ module camogli_eq_tb;
       end
     end
   end
+
+  // timeline of first beats, input and output, in cycles after a mark
+  bit timing_on = 1'b0;
+  longint timing_mark = 0;
+  longint timing_in [$];
+  longint timing_out [$];
+  bit timing_in_first = 1'b1;
+  bit timing_out_first = 1'b1;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      timing_in_first = 1'b1;
+      timing_out_first = 1'b1;
+    end else begin
+      if (s_axis_tvalid && s_axis_tready) begin
+        if (timing_on && timing_in_first)
+          timing_in.push_back(cycle - timing_mark);
+        timing_in_first = s_axis_tlast;
+      end
+      if (m_axis_tvalid && m_axis_tready) begin
+        if (timing_on && timing_out_first)
+          timing_out.push_back(cycle - timing_mark);
+        timing_out_first = m_axis_tlast;
+      end
+    end
+  end
+
+  task automatic timing_begin(input int quiet_cycles);
+    wait_source_idle();
+    repeat (quiet_cycles) @(negedge clk);
+    wait_aclk_edge();
+    timing_in.delete();
+    timing_out.delete();
+    timing_mark = cycle;
+    timing_on = 1'b1;
+  endtask
+
+  // The expected cycles follow in the script, inputs first, one word each.
+  task automatic timing_end(inout int pc, input int inputs, input int outputs);
+    int mismatches;
+    timing_on = 1'b0;
+    mismatches = 0;
+    if (timing_in.size() != inputs || timing_out.size() != outputs)
+      fail($sformatf("timeline: %0d bursts accepted and %0d sent, expected %0d and %0d", timing_in.size(),
+                     timing_out.size(), inputs, outputs));
+    for (int i = 0; i < inputs + outputs; i++) begin
+      longint expected;
+      longint seen;
+      string kind;
+      int index;
+      expected = longint'(script_mem[pc + i][31:0]);
+      if (i >= inputs) begin
+        kind = "output";
+        index = i - inputs;
+        seen = index < timing_out.size() ? timing_out[index] : -1;
+      end else begin
+        kind = "input";
+        index = i;
+        seen = index < timing_in.size() ? timing_in[index] : -1;
+      end
+      if (seen != expected) begin
+        mismatches++;
+        fail($sformatf("timeline: %s %0d first beat at cycle %0d, expected %0d", kind, index, seen, expected));
+      end
+    end
+    pc += inputs + outputs;
+    $display("timeline: %0d inputs and %0d outputs, %0d off their cycle", inputs, outputs, mismatches);
+  endtask
 
   // register access
   task automatic reg_write(input logic [11:0] addr, input logic [31:0] data, input logic [3:0] strb, input int order);
@@ -1324,6 +1394,8 @@ module camogli_eq_tb;
           off_delay = int'(word[31:16]);
         end
         OP_TEST_MODE: test_mode_check(word[31:0]);
+        OP_TIMING_BEGIN: timing_begin(int'(word[31:0]));
+        OP_TIMING_END: timing_end(pc, int'(word[15:0]), int'(word[31:16]));
         OP_END: return;
         default: begin
           fail($sformatf("unknown script word 0x%016h", word));

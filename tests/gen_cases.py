@@ -25,7 +25,7 @@ OP = {
     "OFF_ON": 0x19, "DRAIN_SWEEP": 0x1A, "DR1_CHECK": 0x1B, "CHECK_NO_READY": 0x1C,
     "RANDOM_PHASE": 0x1D, "RESET_CHECK": 0x1E, "XFER_SWEEP": 0x1F, "QUIET": 0x20,
     "CHECK_PWR_EN": 0x22, "LOADSWITCH": 0x23, "WAIT_STATUS": 0x24, "END": 0x25, "ON_OFF": 0x26,
-    "AXIL_SLOW": 0x27, "OFF_IN_CMD": 0x28, "TEST_MODE": 0x29,
+    "AXIL_SLOW": 0x27, "OFF_IN_CMD": 0x28, "TEST_MODE": 0x29, "TIMING_BEGIN": 0x2A, "TIMING_END": 0x2B,
 }
 
 # Register map
@@ -1088,13 +1088,62 @@ def gen_registers():
     return case
 
 
+# First beats of the latency run, in clk cycles after its mark, inputs then outputs. The model
+# has no timing, so these are the frozen RTL's own cycles, read from its simulation.
+LATENCY_INPUTS = (2, 3181, 4838, 6495, 10940, 11114, 11738, 12781, 14862, 15660, 16755)
+LATENCY_OUTPUTS = (2703, 10462, 15052, 16945, 19627, 21520)
+
+
+def gen_latency():
+    """Cycle-exact port timing of single bursts and of FIRST, ADD and LAST commands."""
+    case = Case("latency")
+    rng = source.make_rng(1111)
+    setup(case, tsc=5, soft_shift=2)
+    case.schedule(4, 17, 3, 2)
+    case.schedule(7, 21, 2, 1)
+    case.settle()
+    case.op("TIMING_BEGIN", 200)
+    sent = 0
+    expects = len(case.expects)
+
+    # alone, with the block idle
+    case.send(single(case, rng, 9, 2, snr_db=18.0))
+    case.op("WAIT_OUT", 100000)
+    case.op("WAIT_CLK", 300)
+    sent += 1
+    ids, _, _ = block(case, rng, 4, 17, 1, 3, 14.0)
+    for burst_id in ids:
+        case.send(burst_id)
+        case.op("WAIT_SENT")
+        case.op("WAIT_CLK", 1500)
+    case.op("WAIT_OUT", 100000)
+    case.op("WAIT_CLK", 300)
+    sent += len(ids)
+
+    # back to back, so that each command's end decides when a buffer is free again
+    ids, _, _ = block(case, rng, 4, 17, 1, 3, 14.0)
+    more, _, _ = block(case, rng, 7, 21, 2, 2, 14.0)
+    bursts = ids[:2] + [single(case, rng, 11, 5, snr_db=18.0)] + [ids[2]] + more + [single(case, rng, 12, 6)]
+    for burst_id in bursts:
+        case.send(burst_id)
+    sent += len(bursts)
+    case.settle()
+
+    outputs = len(case.expects) - expects
+    assert len(LATENCY_INPUTS) == sent and len(LATENCY_OUTPUTS) == outputs
+    case.op("TIMING_END", (outputs << 16) | sent, list(LATENCY_INPUTS + LATENCY_OUTPUTS))
+    assert case.dev.counters["blocks_combined"] == 3
+    case.save()
+    return case
+
+
 def main():
     os.makedirs(OUT, exist_ok=True)
     for name in os.listdir(OUT):
         if name.endswith(".hex"):
             os.remove(os.path.join(OUT, name))
     cases = [gen_workload(), gen_single(), gen_combine(), gen_midblock(), gen_resets(), gen_reset_length(),
-             gen_drain(), gen_power(), gen_backpressure(), gen_registers()]
+             gen_drain(), gen_power(), gen_backpressure(), gen_registers(), gen_latency()]
     for case in cases:
         print(f"{case.name:14s} bursts {len(case.bursts):4d}  outputs {len(case.expects):4d}  "
               f"script words {len(case.script):5d}")

@@ -20,6 +20,12 @@ edges. `tb/run_bench.sh` builds the bench once and runs the list below.
 | `+test=power` | off, on, off; off then on at once and on then off at once; power-good glitch while on and idle, while powering up, during an accumulation and during a write-back; a power-down request during an accumulation; a slower rail; every power-up follows a power-good low | DR7 |
 | `+test=backpressure` | random `m_axis_tready`, a 15,000-cycle stall of the sink, input gaps, slow AXI4-Lite response ready, single and combined bursts | |
 | `+test=registers` | reset values, every RW field in all AW/W orders and byte strobes, read-only and unmapped addresses, a write and a read of one register at once, `CONTROL.enable`; `test_mode` with `scan_en` low while on: registers reachable with `aresetn` high, `s_axis_tready` low one `clk` edge after `rst_n` falls and a waiting `RVALID` dropped one `aclk` edge after `aresetn` falls, then a reset of both domains and a burst | |
+| `+test=latency` | the cycle of the first beat of every burst accepted and sent, against the RTL's own timing: a single burst and a block of three repetitions (FIRST, ADD, LAST) with the block idle before each, then two blocks and two single bursts back to back, so that the end of each command decides when a burst buffer is free again | |
+
+Only `latency` checks timing to the cycle. The model has no timing, so its expected cycles
+were read from the RTL's simulation and stand as a table in the generator. Any change of
+one cycle in ingress, staging, a combining command, the solver or the mac fails it, and a
+deliberate timing change must update the table.
 
 DR6 (scan shift) is covered by the scan simulation and DR8 to DR11 by the flow and sign-off
 checks, not by this testbench.
