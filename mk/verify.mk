@@ -24,7 +24,7 @@ ci:
 	bash scripts/ci_steps.sh
 
 # Project checks that signoff does not make
-.PHONY: upf-check upf-check-bad xprop seq-sim flat-timing flat-timing-bad scan-flush project-checks
+.PHONY: upf-check upf-check-bad xprop seq-sim seq-sim-bad flat-timing flat-timing-bad scan-flush project-checks
 
 upf-check:
 	CMB_VIEW_VARIANT=$(CMB_VIEW_VARIANT) $(OPENROAD) -no_splash -exit scripts/check_upf.tcl
@@ -34,6 +34,13 @@ xprop:
 
 seq-sim:
 	NETLIST=final sh scripts/seq_sim.sh
+
+# the sequencing simulation must fail with the clamp of one partition output held open
+seq-sim-bad:
+	mkdir -p build/verif
+	! PATCH=tests/cases/clamp_open.sed NETLIST=final sh scripts/seq_sim.sh > build/verif/seq_bad.log 2>&1
+	cat build/verif/seq_bad.log
+	grep -q "unknown: u_link/returned_data\[7\]" build/verif/seq_bad.log
 
 flat-timing:
 	sh scripts/flat_timing.sh

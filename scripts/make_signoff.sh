@@ -44,7 +44,7 @@ echo "camogli_cmb: $(verdict $LOGS/cmb-signoff.log)"
 stage eq-signoff signoff run signoff/camogli_eq.toml -j $JOBS --record
 echo "camogli_eq: $(verdict $LOGS/eq-signoff.log)"
 stage handoff make --no-print-directory handoff
-for check in upf-check xprop seq-sim scan-flush flat-timing flat-timing-bad handoff-bad; do
+for check in upf-check xprop seq-sim seq-sim-bad scan-flush flat-timing flat-timing-bad handoff-bad; do
   stage $check make --no-print-directory $check
 done
 

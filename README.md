@@ -79,7 +79,7 @@ which is the project's sign-off: only its `SIGNOFF PASS` counts as signed off.
 | `make cmb-final`, `make eq-final` | the partition, then the top, to GDS; `cmb-eco`, `eq-eco` then repair on sign-off's extraction |
 | `make handoff` | the hand-off views in `build/handoff` with a `MANIFEST` |
 | `make signoff-early` | `signoff run --early` on both levels |
-| `make project-checks` | the project's own checks: reset X simulation, sequencing simulation, flat timing, scan flush, UPF; `flat-timing-bad`, `handoff-bad`, `upf-check-bad` show them failing |
+| `make project-checks` | the project's own checks: reset X simulation, sequencing simulation, flat timing, scan flush, UPF; `seq-sim-bad`, `flat-timing-bad`, `handoff-bad`, `upf-check-bad` show them failing |
 | `make pictures` | the layout picture and IR maps in `runs/` |
 
 The specification is `doc/plan.rst`, with the ports and registers in `doc/interface.rst`,
