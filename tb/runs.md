@@ -44,19 +44,26 @@ register writes of `reset_length`.
 
 ## Mutants no port test reaches
 
-Four survivors of the top-level mutant check change nothing that RTL simulation can show
-at the ports.
+Each survivor below was made again by hand in a copy of the RTL and run through the whole
+list, and every run passed. None of them changes anything that RTL simulation can show at
+the ports, for the reasons given. The partition is judged with this same bench, so its
+ports are driven only by the link at the top.
+
+Top level:
 
 - The lost resets of `u_cmb.command_shift` and `u_cmb.u_accumulate.add_write`. The shift is
   copied from the schedule entry whenever a command is issued and used only by that
   command's write-back, so its reset value is never read. A stray bank write from the
   strobe can only fall right after a partition reset, while every valid bit is clear, and
   repetition 0 rewrites a context's words before any later repetition reads them.
-- The clamp enable stuck at 1 on one partition output. While the outputs are isolated the
-  partition is either held in reset or idle with no command in flight, so the top reads
-  nothing from it, and RTL simulation keeps the registers of an unpowered partition at
-  their last values instead of unknown. A power-aware or gate-level simulation would show
-  the open clamp.
+- The clamp enable stuck at 1 on one partition output (`g_clamp[9]`, `rd_data[7]`). While
+  the outputs are isolated the partition is either held in reset or idle with no command in
+  flight. The link registers `rd_data` every cycle but uses it only with `rd_valid`, whose
+  clamp works, and RTL simulation keeps an unpowered partition's registers at their last
+  values instead of unknown. The bench may not reach inside the design to make them
+  unknown, so no run here can show the open clamp. The sequencing simulation does, since
+  it makes the partition unknown while VDD_CMB is off: with this one clamp held open in the
+  final netlist, `make seq-sim-bad` fails on `u_link/returned_data[7]` going unknown.
 - `count != 0` stuck at 1 in the pop of the partition's sample queue (`u_cmb.u_operand`). The
   link feeds sample words at a pace fixed inside the block, because it alone owns the burst
   buffer during a command. A temporary monitor (not part of the bench) saw at least one word
@@ -64,16 +71,35 @@ at the ports.
   and every addition took 676 cycles and every last repetition 896, with or without an
   input burst arriving or the sink stalled during the command. No port traffic empties
   the queue early.
+- `u_scheduler.hit_q` never reset (control). It takes the registered lookup on every clock
+  edge, also while `rst_n` is low, and is read only for a burst in the decide state, which
+  no buffer reaches until a whole burst has been received after the reset.
+- The `if (start)` match inverted in the logic of `u_solver.busy` (control). With it `busy`
+  never rises, because `start` only comes while the solver is idle. The scheduler raises
+  `solver_start` on the same edge that moves the burst's buffer to its solving state, and
+  the buffer leaves that state on the edge after `solver_done`, which the solver raises on
+  the edge that clears `busy`. So `busy` is high only while a buffer is solving, when
+  `solver_go` is low anyway, and `start && !busy` equals `start`. Both blocks take the same
+  reset (`clk_rst_n`).
 
-Further survivors in the whole sign-off runs of `make signoff` (run 14), listed as
-weaknesses of the bench:
+Partition:
 
-- Top, control: `u_scheduler.hit_q` never reset. It is rewritten on every clock after reset
-  and read only when a burst is decided, which cannot happen in the first cycle after
-  reset, so reasoned unobservable at the ports.
-- Top, control: the `if (start)` match inverted in the logic of `u_solver.busy`. Not yet
-  analysed; no test kills it.
-- Partition: bit 1 of `entry[count_after_pop] <= push_data` stuck at 1 in `u_operand`
-  (all), `u_control.op[0]` stuck at 0 in `op == OP_LAST` (all), and bit 0 of the constant in
-  `count == 5'd1` inverted in the logic of `u_control.done_next` (control). Not yet analysed;
-  the partition's mutant scores (93.3% and 95%) pass their bars with them.
+- The write of `entry[2]` in `u_operand` stuck on, so that it takes `word` every cycle
+  (sign-off calls it bit 1 of `entry[count_after_pop] <= push_data`, since Yosys numbers the
+  select from the top). `entry[2]` is read only while three words are queued, and it then
+  holds the last word pushed. `word` is the registered `wr_data`, which the link changes
+  only with `wr_valid`, and in the covariance and sample phases of an ADD or LAST every
+  `wr_valid` is a push. With three words queued none is in flight (requests stop at three
+  queued or in flight), so no word arrives before a pop, and a push in the cycle of a pop
+  writes `entry[2]` anyway. Outside those phases the queue is empty, since all 170 requested
+  words are loaded before the command drains. A temporary monitor saw the queue full for up
+  to 6,004 cycles of a run, and never a word other than `entry[2]` on the port while full.
+- `u_control.op[0]` stuck at 0 in `op == OP_LAST`. It differs only for op 3, which the top
+  never sends: the scheduler issues FIRST, ADD or LAST and the link passes the code on. The
+  interface gives op 3 no meaning, so a bench of the partition alone that sent it would
+  test an undefined code.
+
+Bit 0 of the constant in `count == 5'd1` inverted in the logic of `u_control.done_next`
+raises `rd_done` one cycle early, and the block then frees a burst buffer one cycle early.
+The functional runs let that through, and the `latency` run fails on it (input 6 accepted
+at cycle 11,737 instead of 11,738).
