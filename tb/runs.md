@@ -25,7 +25,9 @@ edges. `tb/run_bench.sh` builds the bench once and runs the list below.
 Only `latency` checks timing to the cycle. The model has no timing, so its expected cycles
 were read from the RTL's simulation and stand as a table in the generator. Any change of
 one cycle in ingress, staging, a combining command, the solver or the mac fails it, and a
-deliberate timing change must update the table.
+deliberate timing change must update the table. It passes on both levels' synthesized
+and final netlists too, from every start that gate simulation uses (`signoff run --only
+bench,gatesim,coverage` at commit 0da7bbb).
 
 DR6 (scan shift) is covered by the scan simulation and DR8 to DR11 by the flow and sign-off
 checks, not by this testbench.
@@ -103,3 +105,11 @@ Bit 0 of the constant in `count == 5'd1` inverted in the logic of `u_control.don
 raises `rd_done` one cycle early, and the block then frees a burst buffer one cycle early.
 The functional runs let that through, and the `latency` run fails on it (input 6 accepted
 at cycle 11,737 instead of 11,738).
+
+With `latency` in the list, `signoff run --only mutants` at commit c691e76 gave the scores
+below (not a whole sign-off run). The survivors are the ones listed above.
+
+| level | all modules | control logic |
+|---|---|---|
+| top | 86.7% (26 of 30) | 90% (18 of 20) |
+| partition | 93.3% (28 of 30) | 100% (20 of 20), was 95% |
