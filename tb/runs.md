@@ -26,8 +26,8 @@ Only `latency` checks timing to the cycle. The model has no timing, so its expec
 were read from the RTL's simulation and stand as a table in the generator. Any change of
 one cycle in ingress, staging, a combining command, the solver or the mac fails it, and a
 deliberate timing change must update the table. It passes on both levels' synthesized
-and final netlists too, from every start that gate simulation uses (`signoff run --only
-bench,gatesim,coverage` at commit 0da7bbb).
+and final netlists too, from every start that gate simulation uses
+(`signoff run --only bench,gatesim,coverage` at commit 0da7bbb).
 
 DR6 (scan shift) is covered by the scan simulation and DR8 to DR11 by the flow and sign-off
 checks, not by this testbench.
