@@ -20,6 +20,14 @@ edges. `tb/run_bench.sh` builds the bench once and runs the list below.
 | `+test=power` | off, on, off; off then on at once and on then off at once; power-good glitch while on and idle, while powering up, during an accumulation and during a write-back; a power-down request during an accumulation; a slower rail; every power-up follows a power-good low | DR7 |
 | `+test=backpressure` | random `m_axis_tready`, a 15,000-cycle stall of the sink, input gaps, slow AXI4-Lite response ready, single and combined bursts | |
 | `+test=registers` | reset values, every RW field in all AW/W orders and byte strobes, read-only and unmapped addresses, a write and a read of one register at once, `CONTROL.enable`; `test_mode` with `scan_en` low while on: registers reachable with `aresetn` high, `s_axis_tready` low one `clk` edge after `rst_n` falls and a waiting `RVALID` dropped one `aclk` edge after `aresetn` falls, then a reset of both domains and a burst | |
+| `+test=latency` | the cycle of the first beat of every burst accepted and sent, against the RTL's own timing: a single burst and a block of three repetitions (FIRST, ADD, LAST) with the block idle before each, then two blocks and two single bursts back to back, so that the end of each command decides when a burst buffer is free again | |
+
+Only `latency` checks timing to the cycle. The model has no timing, so its expected cycles
+were read from the RTL's simulation and stand as a table in the generator. Any change of
+one cycle in ingress, staging, a combining command, the solver or the mac fails it, and a
+deliberate timing change must update the table. It passes on both levels' synthesized
+and final netlists too, from every start that gate simulation uses
+(`signoff run --only bench,gatesim,coverage` at commit 0da7bbb).
 
 The workload's steady state runs from the TLAST of the last burst of the first full frame
 to that of the last full frame (four frames, 96 bursts). The bench prints its ends in ns of
@@ -54,19 +62,26 @@ register writes of `reset_length`.
 
 ## Mutants no port test reaches
 
-Four survivors of the top-level mutant check change nothing that RTL simulation can show
-at the ports.
+Each survivor below was made again by hand in a copy of the RTL and run through the whole
+list, and every run passed. None of them changes anything that RTL simulation can show at
+the ports, for the reasons given. The partition is judged with this same bench, so its
+ports are driven only by the link at the top.
+
+Top level:
 
 - The lost resets of `u_cmb.command_shift` and `u_cmb.u_accumulate.add_write`. The shift is
   copied from the schedule entry whenever a command is issued and used only by that
   command's write-back, so its reset value is never read. A stray bank write from the
   strobe can only fall right after a partition reset, while every valid bit is clear, and
   repetition 0 rewrites a context's words before any later repetition reads them.
-- The clamp enable stuck at 1 on one partition output. While the outputs are isolated the
-  partition is either held in reset or idle with no command in flight, so the top reads
-  nothing from it, and RTL simulation keeps the registers of an unpowered partition at
-  their last values instead of unknown. A power-aware or gate-level simulation would show
-  the open clamp.
+- The clamp enable stuck at 1 on one partition output (`g_clamp[9]`, `rd_data[7]`). While
+  the outputs are isolated the partition is either held in reset or idle with no command in
+  flight. The link registers `rd_data` every cycle but uses it only with `rd_valid`, whose
+  clamp works, and RTL simulation keeps an unpowered partition's registers at their last
+  values instead of unknown. The bench may not reach inside the design to make them
+  unknown, so no run here can show the open clamp. The sequencing simulation does, since
+  it makes the partition unknown while VDD_CMB is off: with this one clamp held open in the
+  final netlist, `make seq-sim-bad` fails on `u_link/returned_data[7]` going unknown.
 - `count != 0` stuck at 1 in the pop of the partition's sample queue (`u_cmb.u_operand`). The
   link feeds sample words at a pace fixed inside the block, because it alone owns the burst
   buffer during a command. A temporary monitor (not part of the bench) saw at least one word
@@ -74,16 +89,43 @@ at the ports.
   and every addition took 676 cycles and every last repetition 896, with or without an
   input burst arriving or the sink stalled during the command. No port traffic empties
   the queue early.
+- `u_scheduler.hit_q` never reset (control). It takes the registered lookup on every clock
+  edge, also while `rst_n` is low, and is read only for a burst in the decide state, which
+  no buffer reaches until a whole burst has been received after the reset.
+- The `if (start)` match inverted in the logic of `u_solver.busy` (control). With it `busy`
+  never rises, because `start` only comes while the solver is idle. The scheduler raises
+  `solver_start` on the same edge that moves the burst's buffer to its solving state, and
+  the buffer leaves that state on the edge after `solver_done`, which the solver raises on
+  the edge that clears `busy`. So `busy` is high only while a buffer is solving, when
+  `solver_go` is low anyway, and `start && !busy` equals `start`. Both blocks take the same
+  reset (`clk_rst_n`).
 
-Further survivors in the whole sign-off runs of `make signoff` (run 14), listed as
-weaknesses of the bench:
+Partition:
 
-- Top, control: `u_scheduler.hit_q` never reset. It is rewritten on every clock after reset
-  and read only when a burst is decided, which cannot happen in the first cycle after
-  reset, so reasoned unobservable at the ports.
-- Top, control: the `if (start)` match inverted in the logic of `u_solver.busy`. Not yet
-  analysed; no test kills it.
-- Partition: bit 1 of `entry[count_after_pop] <= push_data` stuck at 1 in `u_operand`
-  (all), `u_control.op[0]` stuck at 0 in `op == OP_LAST` (all), and bit 0 of the constant in
-  `count == 5'd1` inverted in the logic of `u_control.done_next` (control). Not yet analysed;
-  the partition's mutant scores (93.3% and 95%) pass their bars with them.
+- The write of `entry[2]` in `u_operand` stuck on, so that it takes `word` every cycle
+  (sign-off calls it bit 1 of `entry[count_after_pop] <= push_data`, since Yosys numbers the
+  select from the top). `entry[2]` is read only while three words are queued, and it then
+  holds the last word pushed. `word` is the registered `wr_data`, which the link changes
+  only with `wr_valid`, and in the covariance and sample phases of an ADD or LAST every
+  `wr_valid` is a push. With three words queued none is in flight (requests stop at three
+  queued or in flight), so no word arrives before a pop, and a push in the cycle of a pop
+  writes `entry[2]` anyway. Outside those phases the queue is empty, since all 170 requested
+  words are loaded before the command drains. A temporary monitor saw the queue full for up
+  to 6,004 cycles of a run, and never a word other than `entry[2]` on the port while full.
+- `u_control.op[0]` stuck at 0 in `op == OP_LAST`. It differs only for op 3, which the top
+  never sends: the scheduler issues FIRST, ADD or LAST and the link passes the code on. The
+  interface gives op 3 no meaning, so a bench of the partition alone that sent it would
+  test an undefined code.
+
+Bit 0 of the constant in `count == 5'd1` inverted in the logic of `u_control.done_next`
+raises `rd_done` one cycle early, and the block then frees a burst buffer one cycle early.
+The functional runs let that through, and the `latency` run fails on it (input 6 accepted
+at cycle 11,737 instead of 11,738).
+
+With `latency` in the list, `signoff run --only mutants` at commit c691e76 gave the scores
+below (not a whole sign-off run). The survivors are the ones listed above.
+
+| level | all modules | control logic |
+|---|---|---|
+| top | 86.7% (26 of 30) | 90% (18 of 20) |
+| partition | 93.3% (28 of 30) | 100% (20 of 20), was 95% |
