@@ -2,7 +2,86 @@ Camogli-EQ integration notes
 ============================
 
 These notes are for the chip team that places Camogli-EQ between the front-end and the
-channel decoder. The ports and registers are in *Camogli-EQ interface*.
+channel decoder. The block is a strip of 4,884 by 979.02 um, die equal to core, with the
+front-end to the north and the decoder to the south. The west 40% is the top level on VDD,
+and the east 60% (from x = 1,953.6 um) is the combining partition ``camogli_cmb`` on the
+switched supply VDD_CMB. The ports and registers are in *Camogli-EQ interface*, and the
+outline, grid and port budgets are derived in *Camogli-EQ floorplan*. Coordinates below
+are in um from the block's south-west corner, and measured figures name the run that made
+them.
+
+Pins
+----
+
+Every signal pin is on the west, north or south edge. The east edge has none.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 44 12 17 17
+
+   * - edge
+     - ports
+     - layer
+     - range allowed (um)
+     - placed in run 15 (um)
+   * - west
+     - ``test_mode``, ``scan_en``, ``scan_in[11:0]``, ``scan_out[11:0]``
+     - Metal3
+     - y 40 to 380
+     - y 358.2 to 379.2
+   * - west
+     - ``clk``, ``aclk``, ``rst_n``, ``aresetn``, ``cmb_pwr_en``, ``cmb_pwr_good``
+     - Metal3
+     - y 400 to 480
+     - y 474.9 to 479.1
+   * - west
+     - ``s_axil_*``
+     - Metal3
+     - y 500 to 860
+     - y 603.4 to 691.6
+   * - north
+     - ``s_axis_*``
+     - Metal2
+     - x 705 to 895
+     - x 796.3 to 887.5
+   * - south
+     - ``m_axis_*``
+     - Metal2
+     - x 1,260 to 1,700
+     - x 1,637.3 to 1,699.7
+
+The LEF of each build gives the exact positions. The flow keeps the north and south pins
+2 um clear of every TopMetal1 strap, so they are not one contiguous group. Every port has a
+buffer next to its pin. The constraints assume each input is driven by ``sg13g2_buf_4`` and
+each output loads 20 fF.
+
+The LEF has three supply pins, all with full-height TopMetal1 straps 10 um wide:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 12 24 52
+
+   * - pin
+     - use
+     - layers
+     - straps
+   * - VDD
+     - power
+     - TopMetal1, Metal1
+     - 23 straps at x 81.4 to 1,872.2, every 81.4 um, over the top level only, and the
+       ends of the Metal1 row rails at the west edge
+   * - VSS
+     - ground
+     - TopMetal1, Metal1
+     - one strap every 81.4 um along the whole length, 40.7 um from each VDD or VDD_CMB
+       strap, and the ends of the Metal1 row rails at the west edge
+   * - VDD_CMB
+     - power
+     - TopMetal1
+     - 36 straps at x 1,994.3 to 4,843.3, every 81.4 um, over the partition
+
+The LEF obstructs Metal1 to TopMetal1 over the whole block, so the chip reaches it only
+through these pins.
 
 Clocks
 ------
@@ -15,6 +94,12 @@ both directions. The block's constraints already spend that 100 ps as extra unce
 between the two clocks. The timing model cannot show these paths, because they start and
 end inside the block, so this skew must be checked at chip level as a separate rule.
 
+We suggest the following check in the chip's timing run, at the slow and fast corners with
+the chip's own derates. Take the latest arrival of ``clk`` at the block's pin less the
+earliest arrival of ``aclk`` at its pin, and the other way round. Both must be at most
+0.1 ns. Note that a divider that makes ``aclk`` from ``clk`` adds its clock-to-output to
+``aclk`` alone, so the chip's tree has to make up for it on ``clk``.
+
 In scan shift both clock ports are driven by the tester at 25 MHz.
 
 Resets
@@ -22,25 +107,240 @@ Resets
 
 ``rst_n`` and ``aresetn`` are synchronized inside, both for assertion and release, so
 either can be driven from any clock or none. Each must stay low for at least 8 ``clk``
-cycles with both clocks running. A reset that is shorter, or that comes while the clocks
-are stopped, is not guaranteed to take effect.
+cycles (66.7 ns, or 4 ``aclk`` cycles) with both clocks running. A reset that is shorter,
+or that comes while the clocks are stopped, is not guaranteed to take effect. In test
+mode the synchronizers are bypassed and every clear pin follows its port, so the tester
+must hold both resets high throughout shift.
 
 Power
 -----
 
-The block has three supplies: VDD (always on), VDD_CMB (switched, east 60% of the
-block) and VSS. VDD_CMB is switched by a load switch on the board. ``cmb_pwr_en`` turns it
-on, and ``cmb_pwr_good`` must report the rail. Power-good is synchronized inside, so any
-source will do, but it must stay low until the rail is within its tolerance, and it must
-fall when the rail leaves it. The UPF ``upf/camogli_eq.upf`` gives both domains and the
-isolation.
+The block has three supplies: VDD (always on), VDD_CMB (switched, east 60% of the block)
+and VSS. The UPF ``upf/camogli_eq.upf`` gives both domains and the isolation. The clamps
+that isolate the partition's outputs are on VDD at the top level, and VSS is common to
+both domains.
 
-The chip lands TopMetal2 taps on the block's TopMetal1 straps: five VDD taps at 10, 30,
-50, 70 and 90% of the block's length (those over the east 60% have no VDD metal below
-them and stay unused), VSS taps beside them, and four VDD_CMB taps at 47.5, 62.5, 77.5
-and 92.5%, each at mid-height. The block keeps TopMetal2 free. Its IR drop limit is
-0.8% on every rail, half of the chip's share, because the drops of the block and the
-partition add at their common boundary.
+VDD_CMB is switched by a load switch on the board. ``cmb_pwr_en`` (a register output on
+``aclk``, 8.3 ns budget) turns it on, and ``cmb_pwr_good`` must report the rail. The load
+switch must:
+
+- turn VDD_CMB on while ``cmb_pwr_en`` is high and off while it is low;
+- hold ``cmb_pwr_good`` low until the rail is within its tolerance, and only then raise it;
+- drop ``cmb_pwr_good`` whenever the rail leaves its tolerance, which includes every
+  power-down after ``cmb_pwr_en`` falls;
+- keep ``cmb_pwr_good`` free of glitches while the rail is up.
+
+The sequencer waits for each edge of power-good with no time limit. Power-up starts only
+once power-good is seen low, and power-down ends only when it is seen low again. A
+power-good that never rises therefore leaves the partition powering up (``STATUS`` power
+state 1), and one that never falls leaves it powering down (state 3). A fall of power-good
+while the partition is powered, however short, is taken as an abrupt off if the
+synchronizer catches it. The partition is then reset and the burst whose combining
+command was cut is dropped and counted (see *Camogli-EQ interface*, section Power
+control). Power-good is read by a two-stage synchronizer on ``aclk``, so any source will
+do, and a pulse shorter than one ``aclk`` period (16.7 ns) may or may not be seen.
+
+The testbench plays the load switch as follows, with each edge of power-good 0.3 of a
+``clk`` period away from the clock edges:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - rail
+     - ``cmb_pwr_good`` rises after ``cmb_pwr_en`` rises
+     - ``cmb_pwr_good`` falls after ``cmb_pwr_en`` falls
+   * - normal
+     - 37 ``clk`` cycles (308 ns)
+     - 13 ``clk`` cycles (108 ns)
+   * - slow
+     - 160 ``clk`` cycles (1.33 us)
+     - 60 ``clk`` cycles (0.50 us)
+
+In that model an enable pulse shorter than the fall time leaves the rail up. Since the
+block only waits on power-good, other rise and fall times change only how long a power
+change takes, but only the two sets above were simulated.
+
+Supply taps
+-----------
+
+The chip lands its supply from TopMetal2 on the block's TopMetal1 straps, one feed point
+per tap at mid-height (y = 489.51 um), each on the strap of its own net. Sign-off measured
+the block's IR drop with exactly these feed points as its sources.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 22 34 32
+
+   * - net
+     - fraction of the length
+     - x (um)
+     - current
+   * - VDD
+     - 10, 30%
+     - 488.4, 1,465.2
+     - feeds the top level
+   * - VDD
+     - 50, 70, 90%
+     - 2,442, 3,418.8, 4,395.6
+     - none, unused
+   * - VSS
+     - beside the VDD taps
+     - 529.1, 1,505.9
+     - top level
+   * - VSS
+     - 50, 70, 90%
+     - 2,442, 3,418.8, 4,395.6
+     - partition
+   * - VDD_CMB
+     - 47.5, 62.5, 77.5, 92.5%
+     - 2,319.9, 3,052.5, 3,785.1, 4,517.7
+     - partition
+
+The VDD taps at 50, 70 and 90% lie over the partition, where there is no VDD metal at all,
+and carry no current. Note that they fall on the same x as the VSS taps there, whose
+straps are the partition's ground. The chip must therefore place no VDD via at those three
+points, or it shorts VDD to VSS.
+
+Current from the two VDD taps reaches the other VDD straps of the top level only through
+the Metal1 rails, since no TopMetal1 joins the straps. The flow therefore adds Metal5 ties
+west of the partition (``flow/pdn_ties.tcl``). They are 4 um wide, alternate between VSS
+and VDD every 30 um of height, each centred on a Metal1 rail of its own net, and join every
+TopMetal1 strap of that net that they cross. They stop 2 um short of every macro. The
+ties came into the flow after run 15, so the views of run 15 do not have them. They lie
+under the block's Metal5 obstruction and change nothing at its boundary.
+
+TopMetal2
+---------
+
+The block uses no TopMetal2, which belongs to the chip. ``make topmetal2-check``
+(``scripts/topmetal2_check.py``) measures it on the top's GDS with the partition merged
+in. On run 15's GDS it found no shape on TopMetal2 or TopVia2, so the block's TopMetal2
+density is 0% of its 4,781,534 um\ :sup:`2`, and no TM2.bR space. The LEF has no
+obstruction on TopMetal2, so the chip may route and fill over the whole block.
+
+TM2.bR is the kit's recommended rule for wide TopMetal2: two lines must be at least 5 um
+apart where either is wider than 5 um and they run side by side for more than 50 um. It
+applies to the chip's own straps and rings, including those that land the taps above. The
+kit's global density rules apply to the chip as a whole: TopMetal2 must cover 25% to 70%
+of the die (TM2.c and TM2.d). The block adds 4.78 mm\ :sup:`2` with none, so the chip's
+grid or fill must make up that share, for example with TopMetal2 fill over the block.
+
+Note that the kit's KLayout deck does not see every TM2.bR fault. In
+``make topmetal2-check-bad`` it finds the 6 um line that stands 4 um from a 3 um line, but
+not the two 6 um lines 4 um apart, which the project's script finds. The chip should
+therefore measure TM2.bR on its own TopMetal2 rather than trust that deck's count.
+
+IR drop
+-------
+
+The specification allows 2% of static drop on each rail at 1.25 times the power of the
+peak workload, which is 1.6% at the workload's own power. The drops of the two levels add
+at their common ground boundary, so each level has 0.8% (9.6 mV at 1.2 V). Sign-off takes
+each tap as an ideal source over the workload's steady state, so the chip's own drop up to
+the taps comes on top of these figures.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 16 30 20 20
+
+   * - rail
+     - level
+     - worst drop
+     - limit
+     - run
+   * - VDD
+     - top
+     - 8.93 mV (0.744%)
+     - 0.8%
+     - run 15
+   * - VSS
+     - top
+     - 8.58 mV (0.715%)
+     - 0.8%
+     - run 15
+   * - VDD_CMB
+     - partition
+     - 1.80 mV (0.150%)
+     - 0.8%
+     - run 14
+   * - VSS
+     - partition
+     - 3.62 mV (0.302%)
+     - 0.8%
+     - run 14
+
+The two VSS figures add to 1.02% at the boundary, within the 1.6%. The figures of run 15
+do not include the Metal5 ties. Measured on run 15's database with the ties added, the VDD
+drop was 0.613%, which no whole sign-off run has repeated yet.
+
+Test
+----
+
+In test mode (``test_mode`` 1) every internal reset follows its port, the clock gates pass
+the clock, the isolation is held off and ``cmb_pwr_en`` is held high. VDD_CMB must
+therefore be up during test, and the partition's chains reach their ports through the
+clamps. Scan shift runs with ``scan_en`` 1 and both clocks at 25 MHz. The scan ports have
+10 ns budgets in shift and 2.083 ns in the functional modes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 38 14 30
+
+   * - scan port
+     - chain
+     - clock
+     - flops each
+   * - 0 to 6
+     - top level, VDD
+     - ``clk``
+     - 955 or 956
+   * - 7
+     - top level, VDD
+     - ``aclk``
+     - 455
+   * - 8 to 11
+     - partition chains 0 to 3, VDD_CMB
+     - ``clk``
+     - 598 or 599
+
+The lengths are those of run 14's scan flush on the final netlists, and run 15's flush gave
+the same. The longest chain takes 956 shift cycles, 38.2 us at 25 MHz. The eight flops of
+the reset and power-good synchronizers are on no chain. Sign-off times scan shift only.
+Capture (``test_mode`` 1, ``scan_en`` 0) is not a mode of its own, so capture timing is not
+signed off.
+
+Modes
+-----
+
+The block is signed off in three modes, and the hand-off has a self-contained SDC for
+each. The SDC files give the port delays against a register's clock pin inside the block
+(``-reference_pin``), so they are read with the block's netlist, not with the Liberty
+views.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 30 38 20
+
+   * - mode
+     - hand-off SDC
+     - case analysis
+     - clocks
+   * - ``func``
+     - ``sdc/camogli_eq.func.sdc``
+     - ``test_mode`` 0, ``scan_en`` 0
+     - ``clk`` 8.333 ns, ``aclk`` 16.666 ns
+   * - ``cmb_off``
+     - ``sdc/camogli_eq.cmb_off.sdc``
+     - as ``func``, and the partition's clock gate enable at 0
+     - as ``func``
+   * - ``shift``
+     - ``sdc/camogli_eq.shift.sdc``
+     - ``test_mode`` 1, ``scan_en`` 1
+     - both 40 ns
+
+In ``cmb_off`` the isolation enable is left live, so the link registers behind the clamps
+are timed from the isolation register (see *Camogli-EQ plan*, section Clocks and resets).
 
 Hand-off views
 --------------
@@ -89,8 +389,12 @@ latency, and no derates. Every arc of the view is compared with its flat figure:
 A view passes when every arc is within 50 ps of flat timing and no arc is found on one
 side only. Hold repair and the ECO's setup repair leave 50 ps on every path, so a larger
 error in the view can hide a violation at chip level. The views of run 15 do not pass
-(*Hand-off views held to flat timing*, in the run records). Until they are written again,
-the chip team should know that:
+(*Hand-off views held to flat timing*, in the run records).
+
+What the views leave out
+------------------------
+
+Until the views are written again, the chip team should know that:
 
 - the typical view was written without the partition's Liberty and lacks every arc
   through it (``scan_in[11:8]`` and ``scan_out[11:8]``), and its ``scan_en`` setup is
@@ -101,4 +405,17 @@ the chip team should know that:
   0.39 ns optimistic on the reset, test and scan ports and up to 0.11 ns on the functional
   ports, and at the fast corner up to 0.17 ns pessimistic, except for the setup of
   ``scan_in[11:8]`` and the hold of ``scan_en`` at ``aclk`` (up to 0.065 ns optimistic);
-- the supplies are plain input pins in the views, with no ``pg_pin``.
+- the clock-to-output arcs read 14 to 76 ps above flat timing even at the typical corner,
+  a cause we have not traced.
+
+Some things are missing from every view, whatever run wrote it:
+
+- the Liberty views have no ``pg_pin``, and VDD, VDD_CMB and VSS are plain input pins in
+  them, so a power-aware flow must take the supply of each pin from the LEF and the UPF;
+- the paths between ``clk`` and ``aclk`` inside the block, which the skew check under
+  Clocks stands for;
+- the LEF carries no antenna areas on its pins, so the chip must check antennas on the
+  merged GDS rather than trust its router's count at the block's pins;
+- the block has no power view for chip-level IR analysis, only the drops above and the
+  drop maps in the run records;
+- the views of run 15 lack the Metal5 ties of the power grid.
