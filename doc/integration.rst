@@ -270,7 +270,8 @@ the taps comes on top of these figures.
      - 0.8%
      - run 14
 
-The two VSS figures add to 1.02% at the boundary, within the 1.6%. The figures of run 15
+Even if both worst VSS drops fell at the boundary, they would add to 1.02%, within the
+1.6%. The figures of run 15
 do not include the Metal5 ties. Measured on run 15's database with the ties added, the VDD
 drop was 0.613%, which no whole sign-off run has repeated yet.
 
@@ -313,7 +314,7 @@ signed off.
 Modes
 -----
 
-The block is signed off in three modes, and the hand-off has a self-contained SDC for
+Sign-off times the block in three modes, and the hand-off has a self-contained SDC for
 each. The SDC files give the port delays against a register's clock pin inside the block
 (``-reference_pin``), so they are read with the block's netlist, not with the Liberty
 views.
