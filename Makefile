@@ -222,3 +222,4 @@ clean-flow:
 include mk/verify.mk
 include mk/handoff.mk
 include mk/antenna.mk
+include mk/doc.mk

@@ -48,7 +48,7 @@ stage eq-signoff signoff run signoff/camogli_eq.toml -j $JOBS --record
 echo "camogli_eq: $(verdict $LOGS/eq-signoff.log)"
 stage handoff make --no-print-directory handoff
 for check in upf-check xprop seq-sim seq-sim-bad scan-flush flat-timing flat-timing-bad handoff-bad model-check \
-  model-check-bad antenna-strict-bad; do
+  model-check-bad antenna-strict-bad topmetal2-check topmetal2-check-bad; do
   stage $check make --no-print-directory $check
 done
 wait $antenna || failed="$failed antenna-strict"
