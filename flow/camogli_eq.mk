@@ -23,3 +23,8 @@ export CAMOGLI_BLOCK_LATENCY = $(CMB_RESULTS)/camogli_cmb_slow.latency
 # Global routing reads the layer settings (flow/route.tcl) and then puts antenna diodes at the
 # partition's edge (flow/cmb_diodes.tcl), since its abstract carries no antenna values
 export PRE_GLOBAL_ROUTE_TCL = $(CAMOGLI_FLOW)route_eq.tcl
+
+# Setup repair without rebuffering. At the top, rebuffering strung up to 43 buffers in a row on side
+# branches of the trellis's add-compare-select, which then became its worst paths (run 18: -0.858 ns
+# in sign-off's view, through 43 buffers in 20 um). Sizing, pin swaps, cloning and load splitting stay.
+export SETUP_MOVE_SEQUENCE = unbuffer,sizeup,swap,clone,split
