@@ -161,3 +161,39 @@ global routing's total, DRC the detailed router's count, area the standard cell 
      - 
      - 
      - 
+   * - `17 <17_cmb_calibrated.rst>`_ partition on wire estimates fitted to sign-off's extraction
+     - 2026-12-25
+     - partition GDS through the ECO stage, sign-off slack and electrical
+     - +0.322 (sign-off)
+     - 0
+     - 0.067 (sign-off, fast)
+     - 0
+     - 0
+     - 
+   * - `18 <18_eq_calibrated.rst>`_ top on the fitted estimates (trial)
+     - 2026-12-25
+     - top routed, sign-off slack and electrical (no ECO)
+     - -0.858 (sign-off)
+     - -1.42
+     - -0.008 (sign-off, fast)
+     - 0
+     - 
+     - 
+   * - `19 <19_peak_ir.rst>`_ peak workload, power and IR; Metal5 ties (trial)
+     - 2026-12-25
+     - runs 14 and 15's databases, sign-off power and IR
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - `20 <20_cmb_sram_pins.rst>`_ partition with SRAM output buffers
+     - 2026-12-25
+     - partition GDS through the ECO stage, whole sign-off
+     - +0.417 (sign-off)
+     - 0
+     - 0.067 (sign-off, fast)
+     - 0
+     - 0
+     - 320,480
