@@ -106,9 +106,8 @@ from the two synthesized netlists: it walks each netlist's hierarchy, takes ever
 area from the LEF, counts the top's ``camogli_cmb`` instance through the partition's own
 netlist, adds the SRAMs and divides by the top's core. It fails outside 52% +/- 3. Tie
 cells, port buffers and scan are added after synthesis and are not in the figure. The
-trellis is being pipelined again, which changes its cell count by a few percent at most
-and the flat figure by well under a point. The figure is checked again with ``make
-utilization`` once the new trellis is synthesized.
+netlists of the frozen RTL, with the trellis pipelined again (57,659 cells at the top and
+14,090 in the partition), give 52.3% (run 08), so the outline stands.
 
 Each level also reports its own utilization at placement, and ``scripts/check_floorplan.py``
 holds each to a target of its own, +/- 5 points. These targets follow from the same
@@ -118,12 +117,12 @@ netlists, with what the flow adds after synthesis:
   (1.294 mm\ :sup:`2`) and 0.220 mm\ :sup:`2` of cells, which is 52.8% at synthesis. The
   scan flops that replace its 2,393 flops add 34,700 um\ :sup:`2` (1.2 points), and port
   buffers, tie cells and repair at placement about one more point. Placement measured
-  54.9%, so the target is 55%.
+  54.9% in run 01, so the target is 55%.
 * The top counts the partition as one macro of 2.869 mm\ :sup:`2`, which alone is 60.0%
   of its core. Its own SRAMs add 3.6 points and its cells 16.7 at synthesis. Scan adds
   0.104 mm\ :sup:`2` (2.2 points), and buffers, tie cells and repair the rest. Placement
-  measured 83.0%, so the target is 83%. Its own cells fill about half of the area that is
-  left to them in the west.
+  measured 83.0% in run 01, so the target is 83%. Its own cells fill about half of the
+  area that is left to them in the west.
 
 Partition
 ---------
@@ -179,16 +178,20 @@ x 1,953.6 um. The clamps and the partition's clock gate are placed by the placer
 the partition's pins, since every clamp's only load is a link register and its only
 driver a partition pin. The keep-out rules are those of the partition.
 
-The top reads the partition through its abstract: a LEF, and one Liberty view for each
-corner, each written in a session of its own (``flow/abstract.tcl``) from the SDC without
-its driving cell, which ``write_timing_model`` would count into every arc. CI writes it
-from the partition's placement, and the full flow from its final layout. Before placement the
-partition's inputs still drive their whole nets, 11.5 pF on ``rst_n``, and with that load
-the top's timing-driven placement stopped inside repair. The abstract script therefore
-buffers the inputs in its own session, as placement will. Note that an abstract written
-before the clock tree is built models the partition's clock net without a tree, so the
-top's slack at the partition's pins means nothing until the abstract comes from a
-database with its tree.
+The top reads the partition through its abstract: a LEF, and one Liberty view for each of
+the slow, typical and fast corners, each written in a session of its own
+(``flow/abstract.tcl``) from the SDC without its driving cell, which
+``write_timing_model`` would count into every arc. CI writes it from the partition's
+placement, and the full flow from the partition's ECO stage. A view of a routed database
+is timed on sign-off's extraction at its own corner, since views written on the flow's
+nominal extraction were up to 0.39 ns optimistic at the slow corner against flat timing
+(run 16). Views written this way have not yet been held to flat timing with ``make
+model-check``. Before placement the partition's inputs still drive their whole nets,
+11.5 pF on ``rst_n``, and with that load the top's timing-driven placement stopped inside
+repair. The abstract script therefore buffers the inputs in its own session, as placement
+will. Note that an abstract written before the clock tree is built models the partition's
+clock net without a tree, so the top's slack at the partition's pins means nothing until
+the abstract comes from a database with its tree.
 
 Pins
 ----
@@ -241,10 +244,10 @@ the height of the wide channel, where the datapath is.
 Where a TopMetal1 supply strap crosses the row rail at the north or south edge, the grid
 drops a via stack from Metal1 to TopMetal1 whose Metal2 pad reaches the die edge. On run
 10's placed database 27 of the 118 north and south pins stood under a strap, and in run 14
-14 pins shorted to VDD or VSS on such pads. The pins are placed again at placement, once the grid exists, and
-``flow/pin_excludes.tcl`` then keeps them 2 um clear of every TopMetal1 strap on those
-edges (none under a strap in run 15). The north and south pins are therefore not one
-contiguous group, which the straps would split.
+14 pins shorted to VDD or VSS on such pads. The pins are placed again at placement, once
+the grid exists, and ``flow/pin_excludes.tcl`` then keeps them 2 um clear of every
+TopMetal1 strap on those edges (none under a strap in run 15). The north and south pins
+are therefore not one contiguous group, which the straps would split.
 
 Power grid
 ----------
@@ -289,7 +292,172 @@ Each tap is one feed point at mid-height (489.51 um) on its strap:
 
 The VDD taps at 50, 70 and 90% land over the partition, where there is no VDD metal,
 and stay unused. Each level is fed only at the taps over its own area, so the two VSS
-drops add at the boundary, and each level's limit is 0.8% on every rail.
+drops add at the boundary, and each level's limit is 0.8% on every rail (9.6 mV at 1.2 V).
+
+Metal5 ties
+~~~~~~~~~~~
+
+The top level's VDD enters at only two taps, and no TopMetal1 runs across the upright
+straps. Current from a tap's strap therefore reaches the next strap only through the
+Metal1 rails. The worst VDD drop lay half-way between the two taps and at the west edge,
+and at the peak workload it came to 9.07 mV, within 0.5 mV of the limit (run 19).
+
+``flow/pdn_ties.tcl`` (run from the grid's hook, top level only) adds horizontal Metal5
+ties across the top level west of the partition. They are 4 um wide and alternate between
+VSS and VDD every 30 um of height, so each net has a tie every 60 um. Each tie is moved onto
+the nearest Metal1 rail of its own net and centred on it. A tie laid over the other net's
+rail would cut that net's via stacks in its band, and a first trial that did so left VDD
+in more than one piece. Where a tie crosses a TopMetal1 strap of its net, the rail's own
+via stack from Metal1 to TopMetal1 joins the two. Where that rail has no stack, the script
+adds the Metal5 to TopMetal1 via of the SRAM grid (10 by 4 um). Ties stop 2 um short of
+every macro, so they stay clear of the SRAM grids, and a piece that would join fewer than
+two straps is left out.
+
+The ties take about 18% of the Metal5 tracks west of the partition, where global routing
+used 15% of Metal5 in run 18. They change nothing at the block's boundary, since they lie
+under the abstract's Metal5 obstruction. The ties were tried on run 15's routed database,
+where they cross signal wires that the drop analysis does not see. No top-level database
+routed with them has been signed off yet.
+
+IR drop
+~~~~~~~
+
+Sign-off takes each chip tap as an ideal source and averages power over the workload's
+steady state. Since run 19 the testbench's ``workload`` run is the specification's peak,
+and run 19 measured it on the databases of runs 14 and 15. Worst static drop in mV:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 14 18 18 16 18
+
+   * - rail
+     - level
+     - first workload (runs 14, 15)
+     - peak workload (run 19)
+     - peak workload, run 20's partition
+     - with the ties, first workload (run 19)
+   * - VDD
+     - top
+     - 8.93 (0.744%)
+     - 9.07 (0.755%)
+     -
+     - 7.36 (0.613%)
+   * - VSS
+     - top
+     - 8.58
+     - 8.72
+     -
+     - 6.67
+   * - VSS
+     - partition
+     - 3.62
+     - 4.03
+     - 3.93
+     -
+   * - VDD_CMB
+     - partition
+     - 1.80
+     - 1.94
+     - 2.12
+     -
+
+Every rail meets 0.8%. The ties were judged on run 15's own workload only, so the top's
+drop with the ties at the peak workload has not been measured. At the peak the partition
+drew 31.2 mW on run 14's database and 32.1 mW on run 20's, against 28.2 mW on the first
+workload. The top's power at the peak (109.3 mW, run 19) still counts the partition at
+the 28.16 mW of run 14.
+
+Wire estimates
+--------------
+
+Up to run 14 the flow estimated wires with the platform's nominal capacitances, and the
+routed partition then missed setup by 1.420 ns in sign-off's view where the flow's own
+repair had reported +0.008 ns. We fitted each net's extracted capacitance (sign-off's
+extraction, slow corner) to its routed length on each layer, over 6,695 nets of the
+partition and 17,017 of the top from run 14's databases (run 17). In fF/um:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 28 28 28
+
+   * - layer
+     - platform estimate
+     - partition fit
+     - top fit
+   * - Metal2
+     - 0.169
+     - 0.156
+     - 0.172
+   * - Metal3
+     - 0.183
+     - 0.186
+     - 0.188
+   * - Metal4
+     - 0.166
+     - 0.179
+     - 0.164
+   * - Metal5
+     - 0.086
+     - 0.216
+     - 0.195
+
+Metal5 carries the long horizontal runs over the SRAM rows, and the platform took it at
+less than half its capacitance. ``flow/layer_rc.tcl`` sets the capacitance of each layer
+at each corner from the two fits: 0.165, 0.187, 0.172 and 0.205 fF/um for Metal2 to Metal5
+at the slow corner, and 0.88/1.12 of these at the fast corner, because sign-off extracts the
+slow corner at 1.12 times the nominal capacitance and the fast corner at 0.88 times.
+Resistances stay the platform's. The flow's estimates, the partition's views and the
+flow's own timing reports all read this file.
+
+With the fitted figures the partition's repair after global routing saw the miss
+(-0.688 ns before repair, +0.093 ns after, against -0.155 and +0.008 ns in run 14), and
+the routed database met setup at +0.322 ns in sign-off's view (run 17). At the top, run 18
+read -0.760 ns after the flow's repair at global route and -0.858 ns at sign-off on the
+routed database.
+
+SRAM pin buffers
+----------------
+
+Placement's repair buffers a long net along its straight-line route, which can leave the
+last buffer across an SRAM row from its pin. Bank 2's ``A_DIN[21]`` was driven from
+y = 461 um, in the wide channel, to a pin at y = 788 um, and since Metal2 and Metal4 are
+blocked over the SRAMs its route went round the whole column and broke the pin's 0.595 ns
+slew limit (runs 11 and 14).
+
+After global placement ``flow/sram_pins.tcl`` therefore puts a buffer at the SRAM pins
+(``POST_GLOBAL_PLACE_TCL``). Every signal input driven by anything but a tie cell gets a
+``sg13g2_buf_1``, and every output whose loads span more than 100 um (half-perimeter) gets a
+``sg13g2_buf_2``, since the SRAM's limit on ``A_DOUT`` is 64 fF. Clock pins are left alone.
+Each buffer is asked for 2 um outside the macro edge that holds its pin, and legalization
+moves it to the nearest free site outside the keep-out. The long run then ends in the
+channel beside its bank, where ``repair_design`` sees it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 14 14 50
+
+   * - run
+     - inputs
+     - outputs
+     - result, sign-off's view
+   * - 17, partition
+     - 683
+     -
+     - no pin over slew (60 in run 14), 3 over capacitance, all outputs of the context
+       store (``A_DOUT[47]`` 66.7 fF)
+   * - 18, top (no ECO stage)
+     - 145
+     -
+     - the burst buffers' data inputs no longer over slew; the traceback SRAM's
+       ``A_DOUT[6]`` at 74.6 fF
+   * - 20, partition
+     - 683
+     - 123
+     - no pin over slew or capacitance
+
+The input buffers were within 33 um of their pins in run 17. The output buffers have not
+yet been through a top-level run, so the traceback SRAM's output is expected to meet its
+limit but has not been seen to.
 
 Clock trees
 -----------
@@ -306,41 +474,95 @@ built, ``flow/cts.tcl`` gives them an early tree of their own: a root buffer at 
 of their clock pins, a trunk from the clock port that ``repair_clock_nets`` buffers, and a
 buffer beside each SRAM. It then reports each SRAM's lead at the slow corner and puts
 delay cells ahead of the register tree's root until every lead is met. In the partition
-one delay cell was needed, and the least lead is 1.06 ns (SRAMs at 1.04 to 1.89 ns,
-registers at about 3 ns).
+one delay cell was needed. The least lead was 1.055 ns in run 03 (SRAMs at 1.04 to
+1.89 ns, registers at about 3 ns) and 1.081 ns in run 08.
+
+The SRAM columns block Metal1 to Metal4, so a clock wire from the wide channel to the
+narrow channel goes round a column, while the tree builder plans straight lines. Before
+the tree is built, ``flow/sram_clock.tcl`` therefore moves the clock pins of the registers
+east of the columns' west edge and above the context store onto two taps
+(``sg13g2_buf_16``) at the open west end of the narrow channel, one for the registers under
+the first column and one for the rest. Each tap then gets a tree of its own inside its
+channel. ``flow/cts.tcl`` would put delay cells ahead of a tap whose registers come early,
+and none were needed in run 08.
 
 At the top, the partition's registers sit behind its own tree, whose mean insertion delay
-the abstract writes out with its views (2.83 ns at the slow corner). The partition's clock
-gate therefore joins the early tree as well, and the top's clk registers are delayed until
-they meet the partition's registers within 0.15 ns. The aclk registers are then delayed to
-meet the clk registers, since the SDC allows only 100 ps between the two at the ports. An
-SRAM that ends up more than a delay cell ahead of its registers is delayed too, so that its
-input paths don't lose more than they must.
+the abstract writes out with its views (2.92 ns at the slow corner in run 09's views). The
+partition's clock gate therefore joins the early tree as well, and the top's clk registers
+are delayed until they meet the partition's registers within 0.15 ns. The aclk registers
+are then delayed to meet the clk registers, since the SDC allows only 100 ps between the
+two at the ports. An SRAM that ends up more than a delay cell ahead of its registers is
+delayed too, so that its input paths don't lose more than they must. On run 09's views
+this took nine rounds, and the least SRAM lead at the top was 1.217 ns (run 10). The
+records of later runs do not give the leads.
+
+Setup repair at the top
+-----------------------
+
+At the top, setup repair runs without rebuffering. In run 18, repair after global routing
+strung chains of 6 to 43 ``sg13g2_buf_1`` cells in a row onto side branches of the
+trellis's add-compare-select, eight chains in all, the longest packed within 20 um. The
+branches had slack when the chains were made and later became the worst paths. Sign-off
+read -0.858 ns on the routed database, on a path that runs through 43 such buffers
+(5.3 ns) after 2.2 ns of logic. The clock-tree database before global routing had no such
+chain, and no database of the partition has one.
+
+``flow/camogli_eq.mk`` therefore sets ``SETUP_MOVE_SEQUENCE`` to
+``unbuffer,sizeup,swap,clone,split``, which the repairs after the clock tree and after
+global routing use. Sizing, pin swaps, cloning and load splitting stay. The partition keeps
+the flow's default moves. No top-level database has been built with this setting yet.
+
+Antenna diodes at the partition's edge
+--------------------------------------
+
+The partition's abstract carries no antenna areas. Antenna checks and repair at the top
+therefore see neither the gates behind the partition's inputs nor the wire that the
+partition's outputs bring to the top's gates. Ahead of the top's global routing,
+``flow/cmb_diodes.tcl`` (hooked after the layer settings by ``flow/route_eq.tcl``) places
+a ``sg13g2_antennanp`` diode on every partition input, the clock included, just west of
+the partition and outside any keep-out, and one beside every top-level gate input that a
+partition output drives. The diode cell is ``dont_touch`` in Liberty, so repair leaves
+them in place, and a second run on the same database finds them there and adds none.
+
+The script stops if a partition pin is not on its west edge or a diode is not on its pin's
+net, and reports each kind's count and its largest distance from its pin. On run 15's
+clock-tree database it placed 125 diodes (69 at inputs, 56 at gates) and left the
+placement legal with one other cell moved. No top-level database has been routed with the
+diodes yet, so neither the flow's antenna report nor ``make antenna-strict`` has been run
+on one.
 
 ECO stage
 ---------
 
 Repair at global route times each net on the global router's path, and the detailed router
-takes some nets of the partition much further, round the SRAM columns, so the routed
-partition missed setup by 1.42 ns with 60 pins over the slew limit (run 09). Each level
-therefore ends with an ECO stage on its routed database (``make cmb-eco``, ``make eq-eco``,
-``flow/eco.tcl``), written as the flow variant ``eco``:
+takes some nets of the partition much further, round the SRAM columns. On the platform's
+wire estimates the routed partition therefore missed setup by 1.42 ns with 60 pins over
+the slew limit (run 09). Each level ends with an ECO stage on its routed database (``make
+cmb-eco``, ``make eq-eco``, ``flow/eco.tcl``), written as the flow variant ``eco``. It runs
+these steps:
 
-- ``signoff run --only parasitics -D stage=base`` extracts the routed database as sign-off
-  does, a SPEF a corner, and the stage reads them, so that it starts from sign-off's own
-  figures (the flow's final report extracts with other via resistances and read 0.7 ns
-  less of the miss);
-- placement is named as the source of estimates, so that the nets that the repairs make
-  are estimated from placement while every other net keeps its extracted parasitics;
-- ``repair_design`` twice with a 10% margin, setup repair by sizing and pin swaps only
-  (``ECO_SETUP_BUFFERS=1`` allows buffers too), hold repair with the flow's margin;
-- only new and resized cells are legalized, every other cell locked; the wires of every
-  net whose pins changed or whose cells moved are taken up, and global and detailed
-  routing run again incrementally, with antenna repair, then fill;
-- the flow's own final report and GDS steps then run on the result.
+1. ``signoff run --only parasitics -D stage=base`` extracts the routed database as
+   sign-off does, a SPEF a corner, and the stage reads them, so that it starts from
+   sign-off's own figures. The flow's final report extracts with other via resistances
+   and saw 0.7 ns less of run 09's miss.
+2. Placement is named as the source of estimates, so that the nets that the repairs make
+   are estimated from placement while every other net keeps its extracted parasitics.
+3. ``repair_design`` runs twice with a 10% margin. Setup is repaired by sizing and pin
+   swaps only (``ECO_SETUP_BUFFERS=1`` allows buffers too), and hold with the flow's margin.
+4. Only new and resized cells are legalized, with every other cell locked. The wires of
+   every net whose pins changed or whose cells moved are taken up, and global and detailed
+   routing run again incrementally, with antenna repair, then fill.
+5. The flow's own final report and GDS steps run on the result.
 
 The partition's views for the top are written from the ECO stage's database, and sign-off
 reads both levels' ECO databases.
+
+With the fitted wire estimates and the SRAM pin buffers, the routed partition meets
+setup, recovery, slew and capacitance in sign-off's view before the ECO stage, which then
+only repairs hold. In run 20 it took hold from -0.012 to +0.060 ns in its own view with
+12 cells new, moved or resized, and sign-off read +0.417 ns setup and +0.067 ns hold, with
+no pin over slew or capacitance. At the top the stage last ran in run 15, where it took
+setup from -0.239 to +0.038 ns in its own view. Run 18 was stopped before it.
 
 Port budgets
 ------------
@@ -370,9 +592,12 @@ the SDC is read again once the clock tree is built.
    * - ``cmb_pwr_good``
      - 5 ns, maximum delay only
      - asynchronous, read by a two-flop synchronizer on ``aclk``
-   * - partition ``cmd_*``, ``wr_*``, ``rst_n``
+   * - partition ``cmd_*``, ``wr_*``
      - 5 ns in
      - the top level's side of the crossing
+   * - partition ``rst_n``
+     - 3.5 ns in
+     - the top level's side, one register and a short buffered run
    * - partition ``rd_*``, ``cmb_idle``
      - 5 ns out
      - the top level's side of the crossing
@@ -384,8 +609,16 @@ Every signal between the levels is a register at each end with buffered wire and
 one clamp between them. The top's side runs up to 1.5 mm through a clamp, about 0.7 ns of
 wire at 0.44 ns/mm plus the clamp, a register's clock-to-output and its setup, so we give
 it 5 ns. The partition keeps the remaining 3.1 ns (after the 250 ps uncertainty) for the
-short run from its west-edge pins to the registers beside them. The partition's reset is
-a mux output at the top, which is why it shares the link's input budget.
+short run from its west-edge pins to the registers beside them.
+
+The partition's reset is split the other way. It reaches 2,393 clear pins across the
+partition, and with 5 ns on the top's side the partition had 3.08 ns for its reset tree
+and missed recovery by 0.087 ns on its routed database (run 14). The top's side of the
+same path had 3.50 ns of slack against its 5 ns in run 15. ``constraints/camogli_cmb.sdc``
+and the partition's sign-off configuration therefore give the top's side 3.5 ns, which
+leaves the partition 4.58 ns, and recovery from ``rst_n`` has been met on the partition's
+routed database since (runs 17 and 20). The top's side has not yet been timed against
+partition views written with the new budget.
 
 Modes
 -----
