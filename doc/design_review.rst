@@ -1,11 +1,12 @@
 Design review
 =============
 
-The plan was reviewed against the requirements before design work began, by reviewers
-who had no part in it and who worked concrete cases through it. Each row is a fault they
-could show, with its fix and the test or run that must show the fix holds. Rows DR13 to
-DR16 come from a second reading of the plan. Bench runs are named by their plusargs
-(``+test=NAME``), listed in ``tb/runs.md``.
+The plan was checked against the requirements before design work began, by working
+concrete cases through it. Each row is a fault that a case showed, with its fix and the
+test or run that now covers it. Rows DR13 to DR16 come from a second reading of the plan.
+Bench runs are named by their plusargs (``+test=NAME``) and listed in ``tb/runs.md``.
+Sign-off's bench and gate simulation groups passed in runs 14 (both levels), 15 (top) and
+20 (partition).
 
 .. list-table::
    :header-rows: 1
@@ -30,7 +31,8 @@ DR16 come from a second reading of the plan. Bench runs are named by their plusa
      - high
      - Repetition 0 writes its context without reading it.
      - bench ``combine`` (back-to-back blocks in one context); sequencing simulation
-       (passes on the synthesized netlists; the final netlists are open, see README)
+       (off, on, off, 4 outputs checked against the model over 4 power-ups), passed on
+       the final netlists of runs 14 and 15
    * - DR3
      - A block that straddles power-up, or whose schedule entry is rewritten, was
        combined into a context holding nothing valid.
@@ -59,8 +61,9 @@ DR16 come from a second reading of the plan. Bench runs are named by their plusa
        switch.
      - high
      - ``test_mode`` holds the isolation at 0 and ``cmb_pwr_en`` at 1.
-     - ``shift`` mode case analysis; scan flush of every chain (passes on the placed
-       netlists of both levels, chains 8 to 11 through the clamps)
+     - ``shift`` mode case analysis, timed at sign-off (top +4.68 ns setup in ``shift``,
+       run 15); scan flush of all 16 chains, chains 8 to 11 through the clamps, passed on
+       the final netlists of runs 14 and 15
    * - DR7
      - An off request followed at once by an on request released isolation before the
        rail dipped; power-good was never watched again.
@@ -75,26 +78,30 @@ DR16 come from a second reading of the plan. Bench runs are named by their plusa
      - high
      - No ring or core margin in the partition; rows flush with the edges; halos at most
        20 um on pin edges, 10 um on back edges, none outside.
-     - floorplan check in CI
+     - floorplan check in CI; sign-off's placement group (runs 14 and 20)
    * - DR9
      - A register at an SRAM input gives about 0.35 ns of clock-to-output against 0.7 to
        1.0 ns of hold at the slow corner.
      - high
      - Every SRAM clock pin arrives at least 0.8 ns before its registers, built by the
        clock script.
-     - the clock script's lead report (1.081 ns partition, 1.217 ns top, runs 08 and 10); hold at
-       sign-off (partition passes; top -0.032 ns at one synchronizer input, open)
+     - the clock script's lead report (1.081 ns partition, run 08; 1.217 ns top, run 10);
+       hold at sign-off, met at both levels (partition +0.067 ns, run 20; top +0.048 ns
+       in every mode, run 15)
    * - DR10
      - Each level reports its own utilization, so a check held to 52% failed at both
        levels.
      - medium
      - 52% is defined flat; each level has its own floorplan target.
-     - floorplan check in CI
+     - floorplan check in CI; ``make utilization`` (52.3% on the frozen RTL's netlists,
+       run 08)
    * - DR11
      - Both levels' grids join at the boundary, where their drops add to 3.2%.
      - medium
      - Each level's IR limit is 0.8% on every rail.
-     - ``ir`` at both levels (open until routing)
+     - sign-off's ``ir`` group, passed at both levels (top VDD 8.93 mV or 0.744%, run 15;
+       partition VSS 3.62 mV, run 14); at the peak workload top VDD 9.07 mV (run 19) and
+       partition VSS 3.93 mV (run 20)
    * - DR12
      - Sixteen rotated samples summed past the 16-bit range.
      - low
@@ -108,7 +115,9 @@ DR16 come from a second reading of the plan. Bench runs are named by their plusa
      - Both resets assert and release through a two-stage synchronizer on their own
        clock, so a cleared register changes on an edge and every path through a clear
        pin into the other domain is timed.
-     - bench ``resets`` and ``reset_length``; timing of the clear arcs at sign-off
+     - bench ``resets`` and ``reset_length``; recovery of the clear pins at sign-off, met
+       at the top (run 15) and in the partition (runs 17 and 20); the ``reset`` crossings
+       of the top (run 15)
    * - DR14
      - A reset on the power-good synchronizer fakes a fall of power-good (abrupt off
        after ``aresetn`` alone) or a stale high (after ``rst_n`` alone).
@@ -131,9 +140,39 @@ DR16 come from a second reading of the plan. Bench runs are named by their plusa
      - medium
      - A 100 ps port skew budget is added to the uncertainty between the two clocks in
        both directions and handed to the chip as a check in the integration notes.
-     - constraints (``set_clock_uncertainty`` between the clocks); integration notes
+     - constraints (``set_clock_uncertainty`` between the clocks), timed in every mode at
+       sign-off (run 15); *Camogli-EQ integration notes*, section Clocks
 
-The review also recomputed and found sound the SRAM area (1.464 mm2), the outline
+The same check recomputed and found sound the SRAM area (1.464 mm2), the first outline
 (3.95 mm2 at 4.99:1), the crossing of the strip (about 0.44 ns/mm buffered), the
 throughput, the port budgets, and the context store (240 of 256 words), bank (510 of
-512) and traceback (170 of 256) capacities.
+512) and traceback (170 of 256) capacities. The outline was later derived again from the
+synthesized netlists (4.78 mm2, run 01), and the partition's reset budget was moved from
+5 to 3.5 ns on the top's side (run 17).
+
+What has been run
+-----------------
+
+Every row was covered on the design of runs 14 and 15, the whole ``make signoff`` of both
+levels and the top rebuilt with its pins off the supply via stacks. The partition was then
+rebuilt with the fitted wire estimates, the SRAM pin buffers and the reset budget moved to
+its side (runs 17 and 20). Run 20's whole sign-off of it passed every group except two
+pending rows that had nothing left under them and the ``record`` check, whose figures
+differ from run 14's. Nothing is signed off.
+
+These have not been run since:
+
+* The sequencing simulation, scan flush and flat timing on run 20's partition. They last
+  ran on the final netlists of runs 14 and 15.
+* A top level with the fitted wire estimates, the SRAM output buffers, the Metal5 ties,
+  the antenna diodes and setup repair without rebuffering, taken through its ECO stage and
+  sign-off. Run 18 had the estimates and the input buffers only. It read -0.858 ns setup
+  and -0.008 ns hold at sign-off on its routed database and was stopped before the ECO
+  stage.
+* The top's IR drop with the Metal5 ties at the peak workload. The ties were tried on run
+  15's database and workload only (VDD 0.613%, run 19).
+* The model check on views written on sign-off's extraction. Run 16 failed it on the
+  older views.
+
+The records of runs 14 to 20 do not quote the clock script's SRAM lead report, so DR9's
+lead figures are still those of runs 08 and 10.
