@@ -4,7 +4,7 @@ Design review
 The plan was checked against the requirements before design work began, by working
 concrete cases through it. Each row is a fault that a case showed, with its fix and the
 test or run that now covers it. Rows DR13 to DR16 come from a second reading of the plan.
-Bench runs are named by their plusargs (``+test=NAME``) and listed in ``tb/runs.md``.
+Bench runs are named by their plusargs (``+test=NAME``) and listed in *Testbench runs*.
 Sign-off's bench and gate simulation groups passed in runs 14 (both levels), 15 (top) and
 20 (partition).
 
