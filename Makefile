@@ -198,16 +198,19 @@ utilization:
 	$(PYTHON) scripts/utilization.py
 
 # Pictures for the run records: the top's layout from its ECO stage's GDS, and the static drop maps
-# of the whole sign-off runs, the top's VDD and the partition's VDD_CMB and VSS
+# of the whole sign-off runs, each rail of each level; the IR maps need matplotlib
 KLAYOUT_PYTHON ?= $(PYTHON_EXE)
 CMB_SIGNOFF ?= build/signoff/camogli_cmb
+# the run named under each picture
+PICTURE_RUN ?= whole sign-off run at $(shell git rev-parse --short HEAD)
 EQ_SIGNOFF ?= build/signoff/camogli_eq
 .PHONY: pictures
 pictures:
 	$(KLAYOUT_PYTHON) scripts/layout_png.py $(EQ_ECO)/6_final.gds --out runs/layout.png
-	$(PYTHON) scripts/ir_png.py $(EQ_SIGNOFF)/ir/VDD.voltage.csv --toml signoff/camogli_eq.toml --net VDD --supply 1.2 --caption "Sign-off ir of $(EQ_SIGNOFF)" --out runs/ir_VDD.png
-	$(PYTHON) scripts/ir_png.py $(CMB_SIGNOFF)/ir/VDD_CMB.voltage.csv --toml signoff/camogli_cmb.toml --net VDD_CMB --supply 1.2 --caption "Sign-off ir of $(CMB_SIGNOFF)" --out runs/ir_VDD_CMB.png
-	$(PYTHON) scripts/ir_png.py $(CMB_SIGNOFF)/ir/VSS.voltage.csv --toml signoff/camogli_cmb.toml --net VSS --supply 1.2 --nominal 0 --caption "Sign-off ir of $(CMB_SIGNOFF)" --out runs/ir_VSS.png
+	$(PYTHON) scripts/ir_png.py $(EQ_SIGNOFF)/ir/VDD.voltage.csv --toml signoff/camogli_eq.toml --net VDD --supply 1.2 --caption "$(PICTURE_RUN), top level" --out runs/ir_VDD.png
+	$(PYTHON) scripts/ir_png.py $(EQ_SIGNOFF)/ir/VSS.voltage.csv --toml signoff/camogli_eq.toml --net VSS --supply 1.2 --nominal 0 --caption "$(PICTURE_RUN), top level" --out runs/ir_VSS.png
+	$(PYTHON) scripts/ir_png.py $(CMB_SIGNOFF)/ir/VDD_CMB.voltage.csv --toml signoff/camogli_cmb.toml --net VDD_CMB --supply 1.2 --caption "$(PICTURE_RUN), partition" --out runs/ir_VDD_CMB.png
+	$(PYTHON) scripts/ir_png.py $(CMB_SIGNOFF)/ir/VSS.voltage.csv --toml signoff/camogli_cmb.toml --net VSS --supply 1.2 --nominal 0 --caption "$(PICTURE_RUN), partition" --out runs/ir_VSS_CMB.png
 
 # Every level from a clean checkout to GDS, then the whole sign-off run of each level (recorded in
 # runs/signoff.csv), the hand-off views and the project's own checks (scripts/make_signoff.sh)
