@@ -197,3 +197,12 @@ global routing's total, DRC the detailed router's count, area the standard cell 
      - 0
      - 0
      - 320,480
+   * - `21 <21_eq_trial.rst>`_ top with ties, SRAM buffers and diodes (trial)
+     - 2026-12-25
+     - top GDS through the ECO stage, sign-off slack and electrical
+     - -0.018 (sign-off)
+     - -0.035
+     - 0.066 (sign-off, fast)
+     - 0
+     - 0
+     - 
