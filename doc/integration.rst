@@ -207,7 +207,7 @@ the Metal1 rails, since no TopMetal1 joins the straps. The flow therefore adds M
 west of the partition (``flow/pdn_ties.tcl``). They are 4 um wide, alternate between VSS
 and VDD every 30 um of height, each centred on a Metal1 rail of its own net, and join every
 TopMetal1 strap of that net that they cross. They stop 2 um short of every macro. The
-ties came into the flow after run 15, so the views of run 15 do not have them. They lie
+ties are in the top from run 21 on, and the views of run 22 have them. They lie
 under the block's Metal5 obstruction and change nothing at its boundary.
 
 TopMetal2
@@ -389,25 +389,29 @@ latency, and no derates. Every arc of the view is compared with its flat figure:
 
 A view passes when every arc is within 50 ps of flat timing and no arc is found on one
 side only. Hold repair and the ECO's setup repair leave 50 ps on every path, so a larger
-error in the view can hide a violation at chip level. The views of run 15 do not pass
-(*Hand-off views held to flat timing*, in the run records).
+error in the view can hide a violation at chip level.
+
+The views of run 22 (``make signoff`` at d627c41) were written on sign-off's extraction of
+each corner, the typical one with the partition's typical view, and still fail the check:
+
+.. code-block:: text
+
+   MODEL slow_1p08V_125C: 742 of 742 arcs matched; worst view - flat in ns: setup -0.087 (setup rst_n rise at clk rising),
+     hold +0.041, clock to output +0.115, combinational +0.092, clock tree -3.067 (max_clock_tree_path clk fall); 186 faults
+   MODEL typ_1p20V_25C: 742 of 742 arcs matched; ... setup -0.053, clock to output +0.073, clock tree -1.993; 149 faults
+   MODEL fast_1p32V_m40C: 742 of 742 arcs matched; ... setup -0.041, hold +0.041, clock to output +0.045; 2 faults
 
 What the views leave out
 ------------------------
 
-Until the views are written again, the chip team should know that:
+The chip team should know that in the views of run 22:
 
-- the typical view was written without the partition's Liberty and lacks every arc
-  through it (``scan_in[11:8]`` and ``scan_out[11:8]``), and its ``scan_en`` setup is
-  0.63 ns short;
-- the latest clock-tree latency of ``clk`` is 1.23 ns at the slow corner against 4.76 ns
+- the latest clock-tree latency of ``clk`` is 1.18 ns at the slow corner against 4.24 ns
   at the partition's registers, so the chip's tree must not be balanced on it;
-- the views carry the flow's nominal extraction, so at the slow corner they are up to
-  0.39 ns optimistic on the reset, test and scan ports and up to 0.11 ns on the functional
-  ports, and at the fast corner up to 0.17 ns pessimistic, except for the setup of
-  ``scan_in[11:8]`` and the hold of ``scan_en`` at ``aclk`` (up to 0.065 ns optimistic);
-- the clock-to-output arcs read 14 to 76 ps above flat timing even at the typical corner,
-  a cause we have not traced.
+- the clock-to-output and input-to-output arcs read up to 115 ps above flat timing at the
+  slow corner (pessimistic), a cause we have not traced;
+- the setup of ``rst_n`` at ``clk`` is 87 ps optimistic at the slow corner, the only arc
+  beyond 50 ps on the optimistic side.
 
 Some things are missing from every view, whatever run wrote it:
 
@@ -419,4 +423,3 @@ Some things are missing from every view, whatever run wrote it:
   merged GDS rather than trust its router's count at the block's pins;
 - the block has no power view for chip-level IR analysis, only the drops above and the
   drop maps in the run records;
-- the views of run 15 lack the Metal5 ties of the power grid.

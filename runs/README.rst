@@ -206,3 +206,12 @@ global routing's total, DRC the detailed router's count, area the standard cell 
      - 0
      - 0
      - 
+   * - `22 <22_make_signoff.rst>`_ ``make signoff`` from a clean checkout of d627c41
+     - 2026-12-25
+     - both levels to GDS through the ECO stage, whole sign-off of each, project checks
+     - +0.417 partition, -0.203 top (sign-off)
+     - 0, -0.29
+     - 0.067, 0.053 (sign-off, fast)
+     - 0
+     - 0
+     - 320,480 partition, about 1,020,300 top

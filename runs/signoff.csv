@@ -1,42 +1,32 @@
 name,figure,value
-camogli_cmb,bench_burst_cycles,1580
-camogli_cmb,cell_area_um2,320448
+camogli_cmb,bench_burst_cycles,1151
+camogli_cmb,bench_steady_end_ns,1.186e+06
+camogli_cmb,bench_steady_start_ns,265346
+camogli_cmb,cell_area_um2,320477
 camogli_cmb,core_area_um2,2.86892e+06
 camogli_cmb,die_area_um2,2.86892e+06
 camogli_cmb,excepted_endpoints,0
 camogli_cmb,exceptions,2
-camogli_cmb,hold_slack_ns,0.052292
+camogli_cmb,hold_slack_ns,0.067483
 camogli_cmb,period_ns,8.333
-camogli_cmb,power_mw,28.1621
-camogli_cmb,setup_slack_ns,-0.242522
+camogli_cmb,power_mw,32.1485
+camogli_cmb,setup_slack_ns,0.417295
 camogli_cmb,synth_cells,14090
 camogli_cmb,timed_endpoints,15836
-camogli_cmb,wire_length_um,2.06071e+06
-camogli_eq,bench_burst_cycles,1580
-camogli_eq,cell_area_um2,1.01144e+06
+camogli_cmb,wire_length_um,2.10326e+06
+camogli_eq,bench_burst_cycles,1151
+camogli_eq,bench_steady_end_ns,1.186e+06
+camogli_eq,bench_steady_start_ns,265346
+camogli_eq,cell_area_um2,1.02028e+06
 camogli_eq,core_area_um2,4.78153e+06
 camogli_eq,die_area_um2,4.78153e+06
 camogli_eq,excepted_endpoints,6
 camogli_eq,exceptions,5
-camogli_eq,hold_slack_ns,0.046785
+camogli_eq,hold_slack_ns,0.053383
 camogli_eq,max_delays_ns,5
 camogli_eq,period_ns,8.333
-camogli_eq,power_mw,108.579
-camogli_eq,setup_slack_ns,-0.020237
+camogli_eq,power_mw,113.251
+camogli_eq,setup_slack_ns,-0.202564
 camogli_eq,synth_cells,57659
 camogli_eq,timed_endpoints,65142
-camogli_eq,wire_length_um,3.14746e+06
-camogli_eq,bench_burst_cycles,1580
-camogli_eq,cell_area_um2,1.01091e+06
-camogli_eq,core_area_um2,4.78153e+06
-camogli_eq,die_area_um2,4.78153e+06
-camogli_eq,excepted_endpoints,6
-camogli_eq,exceptions,5
-camogli_eq,hold_slack_ns,0.048235
-camogli_eq,max_delays_ns,5
-camogli_eq,period_ns,8.333
-camogli_eq,power_mw,108.745
-camogli_eq,setup_slack_ns,0.005234
-camogli_eq,synth_cells,57659
-camogli_eq,timed_endpoints,65142
-camogli_eq,wire_length_um,3.14384e+06
+camogli_eq,wire_length_um,3.21615e+06
