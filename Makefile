@@ -84,10 +84,14 @@ EQ_ECO = build/flow/camogli_eq/results/ihp-sg13g2/camogli_eq/$(ECO_VARIANT)
 cmb-eco:
 	$(call eco_stage,$(CMB_FLOW),build/flow/camogli_cmb/results/ihp-sg13g2/camogli_cmb/$(ECO_SOURCE),$(CMB_ECO),camogli_cmb)
 
-# The top's setup repair aims 0.15 ns high: its estimate of the trellis's paths came out about 70 ps
-# kinder than sign-off's on the same routed database (run 21)
+# The top's setup repair aims 0.15 ns high and may add buffers: its estimate of the trellis's paths
+# came out about 70 ps kinder than sign-off's on the same routed database (run 21), and sizing alone
+# left it 0.13 ns short (run 23). make signoff runs the top's stage twice, the second round on
+# sign-off's extraction of the first (ECO_SOURCE).
 EQ_ECO_SETUP_MARGIN ?= 0.15
+EQ_ECO_SETUP_BUFFERS ?= 1
 eq-eco: ECO_SETUP_MARGIN = $(EQ_ECO_SETUP_MARGIN)
+eq-eco: ECO_SETUP_BUFFERS = $(EQ_ECO_SETUP_BUFFERS)
 eq-eco:
 	$(call eco_stage,$(EQ_FLOW),build/flow/camogli_eq/results/ihp-sg13g2/camogli_eq/$(ECO_SOURCE),$(EQ_ECO),camogli_eq,-D cmb_views=$(CMB_VIEW_VARIANT))
 

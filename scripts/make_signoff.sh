@@ -1,8 +1,9 @@
 #!/bin/bash
-# make signoff: both levels from RTL to GDS through the ECO stage, the whole sign-off run of each level
-# (recorded in runs/signoff.csv), the hand-off views and the project's own checks. A flow stage that
-# fails stops the run; a sign-off verdict or a check that fails is counted, and the rest goes on.
-# The partition's sign-off runs while the top is built. Ends with the verdicts and a count.
+# make signoff: both levels from RTL to GDS through the ECO stage (two rounds at the top), the whole
+# sign-off run of each level (recorded in runs/signoff.csv), the hand-off views and the project's own
+# checks. A flow stage that fails stops the run; a sign-off verdict or a check that fails is counted,
+# and the rest goes on. The partition's sign-off runs while the top is built. Ends with the verdicts
+# and a count.
 set -u
 cd "$(dirname "$0")/.."
 JOBS=${SIGNOFF_JOBS:-6}
@@ -35,7 +36,9 @@ stage cmb-abstract make --no-print-directory cmb-abstract || exit 1
 
 stage cmb-signoff signoff run signoff/camogli_cmb.toml -j $JOBS --record &
 cmb_signoff=$!
-stage eq-flow make --no-print-directory eq-final && stage eq-eco make --no-print-directory eq-eco
+stage eq-flow make --no-print-directory eq-final && \
+  stage eq-eco-first make --no-print-directory eq-eco ECO_VARIANT=eco_first && \
+  stage eq-eco make --no-print-directory eq-eco ECO_SOURCE=eco_first
 eq_built=$?
 wait $cmb_signoff || failed="$failed cmb-signoff"
 echo "camogli_cmb: $(verdict $LOGS/cmb-signoff.log)"
