@@ -10,7 +10,8 @@ handoff:
 	  ABSTRACT_SPEF=$$(ls $(CURDIR)/$(EQ_SIGNOFF)/parasitics/$${corner}_*.spef 2>/dev/null) || exit 1; done
 	for mode in func cmb_off shift; do $(EQ_FLOW) FLOW_VARIANT=$(ECO_VARIANT) run RUN_SCRIPT=$(CURDIR)/flow/handoff_sdc.tcl \
 	  RUN_LOG_NAME_STEM=handoff_sdc_$$mode HANDOFF_MODE=$$mode HANDOFF_SDC_OUT=$(CURDIR)/$(EQ_ECO)/handoff_$$mode.sdc || exit 1; done
-	$(PYTHON) scripts/handoff.py --out $(HANDOFF) --variant $(ECO_VARIANT) --cmb-variant $(CMB_VIEW_VARIANT)
+	$(PYTHON) scripts/handoff.py --out $(HANDOFF) --variant $(ECO_VARIANT) --cmb-variant $(CMB_VIEW_VARIANT) \
+	  --top-signoff $(EQ_SIGNOFF) --cmb-signoff $(CMB_SIGNOFF)
 
 # The hand-off check must reject a top LEF that has lost its VDD_CMB pin, and a UPF that has lost its
 # VDD_CMB supply port
@@ -34,7 +35,8 @@ handoff-bad:
 MODEL_CHECK = build/model_check
 .PHONY: model-check model-check-bad
 model-check:
-	$(PYTHON) scripts/check_timing_model.py --views $(HANDOFF)/lib --work $(MODEL_CHECK)
+	$(PYTHON) scripts/check_timing_model.py --views $(HANDOFF)/lib --work $(MODEL_CHECK) \
+	  --top-signoff $(EQ_SIGNOFF) --cmb-signoff $(CMB_SIGNOFF)
 
 # The model check must reject a slow view whose setup constraint on s_axis_tdata[11] is 0.1 ns too large
 model-check-bad:
