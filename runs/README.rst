@@ -215,3 +215,12 @@ global routing's total, DRC the detailed router's count, area the standard cell 
      - 0
      - 0
      - 320,480 partition, about 1,020,300 top
+   * - `23 <23_eq_eco_rounds.rst>`_ top: two ECO rounds on run 22's routed database
+     - 2026-12-25
+     - top ECO database, whole sign-off (SIGNOFF PASS)
+     - +0.088 (sign-off)
+     - 0
+     - 0.052 (sign-off, fast)
+     - 
+     - 0
+     - about 1,020,400

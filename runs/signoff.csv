@@ -17,16 +17,16 @@ camogli_cmb,wire_length_um,2.10326e+06
 camogli_eq,bench_burst_cycles,1151
 camogli_eq,bench_steady_end_ns,1.186e+06
 camogli_eq,bench_steady_start_ns,265346
-camogli_eq,cell_area_um2,1.02028e+06
+camogli_eq,cell_area_um2,1.0204e+06
 camogli_eq,core_area_um2,4.78153e+06
 camogli_eq,die_area_um2,4.78153e+06
 camogli_eq,excepted_endpoints,6
 camogli_eq,exceptions,5
-camogli_eq,hold_slack_ns,0.053383
+camogli_eq,hold_slack_ns,0.051876
 camogli_eq,max_delays_ns,5
 camogli_eq,period_ns,8.333
-camogli_eq,power_mw,113.251
-camogli_eq,setup_slack_ns,-0.202564
+camogli_eq,power_mw,113.254
+camogli_eq,setup_slack_ns,0.087631
 camogli_eq,synth_cells,57659
 camogli_eq,timed_endpoints,65142
-camogli_eq,wire_length_um,3.21615e+06
+camogli_eq,wire_length_um,3.21711e+06
