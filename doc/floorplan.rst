@@ -185,8 +185,9 @@ the slow, typical and fast corners, each written in a session of its own
 placement, and the full flow from the partition's ECO stage. A view of a routed database
 is timed on sign-off's extraction at its own corner, since views written on the flow's
 nominal extraction were up to 0.39 ns optimistic at the slow corner against flat timing
-(run 16). Views written this way have not yet been held to flat timing with ``make
-model-check``. Before placement the partition's inputs still drive their whole nets,
+(run 16). Views written this way (runs 22 and 23) come within 50 ps of flat timing on most
+arcs but still fail ``make model-check``, above all on the latest clock-tree latency of
+``clk``. Before placement the partition's inputs still drive their whole nets,
 11.5 pF on ``rst_n``, and with that load the top's timing-driven placement stopped inside
 repair. The abstract script therefore buffers the inputs in its own session, as placement
 will. Note that an abstract written before the clock tree is built models the partition's
@@ -316,8 +317,8 @@ two straps is left out.
 The ties take about 18% of the Metal5 tracks west of the partition, where global routing
 used 15% of Metal5 in run 18. They change nothing at the block's boundary, since they lie
 under the abstract's Metal5 obstruction. The ties were tried on run 15's routed database,
-where they cross signal wires that the drop analysis does not see. No top-level database
-routed with them has been signed off yet.
+where they cross signal wires that the drop analysis does not see. Runs 22 and 23 routed
+the top with them and passed routing, DRC, LVS and IR.
 
 IR drop
 ~~~~~~~
@@ -361,8 +362,8 @@ and run 19 measured it on the databases of runs 14 and 15. Worst static drop in 
      - 2.12
      -
 
-Every rail meets 0.8%. The ties were judged on run 15's own workload only, so the top's
-drop with the ties at the peak workload has not been measured. At the peak the partition
+Every rail meets 0.8%. With the ties in the grid, the top's drop at the peak workload is
+7.24 mV on VDD (0.603%) and 6.98 mV on VSS (0.582%) in runs 22 and 23. At the peak the partition
 drew 31.2 mW on run 14's database and 32.1 mW on run 20's, against 28.2 mW on the first
 workload. The top's power at the peak (109.3 mW, run 19) still counts the partition at
 the 28.16 mW of run 14.
@@ -455,9 +456,8 @@ channel beside its bank, where ``repair_design`` sees it.
      - 123
      - no pin over slew or capacitance
 
-The input buffers were within 33 um of their pins in run 17. The output buffers have not
-yet been through a top-level run, so the traceback SRAM's output is expected to meet its
-limit but has not been seen to.
+The input buffers were within 33 um of their pins in run 17. With the output buffers the
+top had no pin over slew or capacitance in runs 21, 22 and 23.
 
 Clock trees
 -----------
@@ -527,9 +527,9 @@ them in place, and a second run on the same database finds them there and adds n
 The script stops if a partition pin is not on its west edge or a diode is not on its pin's
 net, and reports each kind's count and its largest distance from its pin. On run 15's
 clock-tree database it placed 125 diodes (69 at inputs, 56 at gates) and left the
-placement legal with one other cell moved. No top-level database has been routed with the
-diodes yet, so neither the flow's antenna report nor ``make antenna-strict`` has been run
-on one.
+placement legal with one other cell moved. In run 22 the top's GDS (partition merged in)
+passed ``make antenna-strict`` with a worst ratio of 200.6, where run 15's had failed it at
+509.2 on the partition's ``wr_valid`` input.
 
 ECO stage
 ---------
@@ -617,8 +617,8 @@ and missed recovery by 0.087 ns on its routed database (run 14). The top's side 
 same path had 3.50 ns of slack against its 5 ns in run 15. ``constraints/camogli_cmb.sdc``
 and the partition's sign-off configuration therefore give the top's side 3.5 ns, which
 leaves the partition 4.58 ns, and recovery from ``rst_n`` has been met on the partition's
-routed database since (runs 17 and 20). The top's side has not yet been timed against
-partition views written with the new budget.
+routed database since (runs 17 and 20). Flat timing of both levels meets every path
+across the boundary with it (run 23).
 
 Modes
 -----

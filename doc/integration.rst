@@ -251,29 +251,30 @@ the taps comes on top of these figures.
      - run
    * - VDD
      - top
-     - 8.93 mV (0.744%)
+     - 7.24 mV (0.603%)
      - 0.8%
-     - run 15
+     - runs 22 and 23
    * - VSS
      - top
-     - 8.58 mV (0.715%)
+     - 6.98 mV (0.582%)
      - 0.8%
-     - run 15
+     - runs 22 and 23
    * - VDD_CMB
      - partition
-     - 1.80 mV (0.150%)
+     - 2.12 mV (0.177%)
      - 0.8%
-     - run 14
+     - run 22
    * - VSS
      - partition
-     - 3.62 mV (0.302%)
+     - 3.93 mV (0.327%)
      - 0.8%
-     - run 14
+     - run 22
 
-Even if both worst VSS drops fell at the boundary, they would add to 1.02%, within the
-1.6%. The figures of run 15
-do not include the Metal5 ties. Measured on run 15's database with the ties added, the VDD
-drop was 0.613%, which no whole sign-off run has repeated yet.
+These are at the peak workload (all 24 contexts combining back to back), averaged over its
+steady state, at the typical corner, with the Metal5 ties in the top's grid. Even if both
+worst VSS drops fell at the boundary, they would add to 0.91%, within the 1.6%. The drop
+maps of run 22 are in the run records, each with its scale in mV, the taps and the worst
+point.
 
 Test
 ----
