@@ -510,7 +510,9 @@ chain, and no database of the partition has one.
 ``flow/camogli_eq.mk`` therefore sets ``SETUP_MOVE_SEQUENCE`` to
 ``unbuffer,sizeup,swap,clone,split``, which the repairs after the clock tree and after
 global routing use. Sizing, pin swaps, cloning and load splitting stay. The partition keeps
-the flow's default moves. No top-level database has been built with this setting yet.
+the flow's default moves. With this setting the repair after global routing ended at
+-0.382 ns in the flow's view (run 21, against -0.760 ns in run 18) and at -0.542 ns in run
+22, and the top's ECO stage, two rounds with buffers allowed, takes the rest (run 23).
 
 Antenna diodes at the partition's edge
 --------------------------------------
