@@ -224,3 +224,12 @@ global routing's total, DRC the detailed router's count, area the standard cell 
      - 
      - 0
      - about 1,020,400
+   * - `24 <24_release_bars.rst>`_ release bars on the databases of runs 22 and 23
+     - 2026-12-25
+     - ``signoff run --release`` at both levels (SIGNOFF PASS)
+     - +0.417, +0.088 (sign-off)
+     - 0
+     - 0.067, 0.052 (sign-off, fast)
+     - 
+     - 0
+     - 

@@ -54,8 +54,10 @@ database of run 22 after the two ECO rounds of the flow as it now stands (levels
 partition's PASS, and goals among the groups that pass). In run 22 itself the top failed
 one group, slack (-0.203 ns on three trellis endpoints), since its single ECO round timed
 the flow's SDC and stopped on the partition's `scan_en` pin. So both levels pass on the
-databases of runs 22 and 23, but no single `make signoff` at one commit has yet shown
-SIGNOFF PASS at both levels: a run at 1810896 or later is the next step (about 2 h 50 min).
+databases of runs 22 and 23, and `signoff run --release` passes at both levels on them
+(run 24, at 7f54034), but no single `make signoff` at one commit has yet shown SIGNOFF PASS
+at both levels: a run at 1810896 or later is the next step (about 2 h 50 min), and the
+release waits for it.
 
 Closed: specification, reference model, RTL of every unit, the top-level testbench (12
 runs, the workload at the specification's peak), coverage and mutants at both levels (also
