@@ -69,7 +69,7 @@ across the partition's edge, TopMetal2 kept free, and the project's own checks: 
 simulation, sequencing simulation, scan flush of all 16 chains, flat timing, the hand-off
 check, each seen to fail on a bad input.
 
-Open, each miss with its figure in `signoff/pending`:
+Open (the model check is the one row of `signoff/pending`, with its figures):
 - one `make signoff` at one commit that signs off both levels (above);
 - the top's Liberty views fail the model check against flat timing (`make model-check`,
   runs 22 and 23): the latest clock-tree latency of `clk` reads 1.18 ns against 4.24 ns at
@@ -79,10 +79,10 @@ Open, each miss with its figure in `signoff/pending`:
   again (both passed on run 22's top, before the two ECO rounds); flat timing and the scan
   flush pass on it;
 - DRC ran the kit's main decks; the extra rule set is left out (`decks.extra_rules = false`,
-  as a release does over 10,000 cells), since one of its decks ran over 78 minutes alone.
-- The design is about 71,700 cells against an estimate of 31,000, mostly the trellis (a
-  one-step-a-cycle 16-state add-compare-select), so `LANES` is 3.
-- Seven mutant survivors are reasoned unobservable at the ports and one is caught only by
+  as a release does over 10,000 cells), since one of its decks ran over 78 minutes alone;
+- the design is about 71,700 cells against an estimate of 31,000, mostly the trellis (a
+  one-step-a-cycle 16-state add-compare-select), so `LANES` is 3;
+- seven mutant survivors are reasoned unobservable at the ports and one is caught only by
   the sequencing simulation (`tb/runs.md`); the top's mutant score is 86.7% against 85%.
 
 ## Using it
