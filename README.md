@@ -24,18 +24,18 @@ sign-off figures are extracted.
 |---|---|---|---|
 | throughput | at most 2,885 cycles a burst | 1,151 (peak workload, all 24 contexts combining); 1,858 with every burst equalized | sign-off `bench`, run 22 (d627c41); bench of 3c76bdd for the second figure |
 | core clock, slow corner, 5% OCV, 250 ps, every mode | WNS >= 0 | partition +0.417 ns (run 22); top +0.088 ns after the two ECO rounds (run 23), -0.203 ns on 3 trellis endpoints after run 22's one round | runs 22 (d627c41), 23 (1810896, 3ae7633) |
-| hold, every corner | >= 0 | partition +0.067 ns (run 22); top +0.052 ns (run 23), met | runs 22, 23 |
-| slew, capacitance, fanout | Liberty and SRAM limits | no pin over at either level, every mode and corner | runs 22, 23 |
+| hold, every corner | >= 0 | partition +0.067 ns (run 22); top +0.052 ns (run 23), met | runs 22 (d627c41), 23 (1810896, 3ae7633) |
+| slew, capacitance, fanout | Liberty and SRAM limits | no pin over at either level, every mode and corner | runs 22 (d627c41), 23 (1810896, 3ae7633) |
 | SRAM clock ahead of its registers (DR9) | at least 0.8 ns, slow | 1.081 ns partition, 1.217 ns top (flow's clock script) | runs 08, 10; 79c4a14 |
-| flat timing across both levels, 3 modes, slow and fast | WNS >= 0 | every mode and corner met: setup +0.088 ns (func and cmb_off, slow), hold +0.052 ns (fast); run 22's top before the two ECO rounds: -0.203 ns | `make flat-timing`, runs 22, 23 |
+| flat timing across both levels, 3 modes, slow and fast | WNS >= 0 | every mode and corner met: setup +0.088 ns (func and cmb_off, slow), hold +0.052 ns (fast); run 22's top before the two ECO rounds: -0.203 ns | `make flat-timing`, runs 22 (d627c41), 23 (1810896, 3ae7633) |
 | outline | 4,884 x 979.02 um; partition 2,930.4 um wide | die 4,781,534 um2 top, 2,868,920 um2 partition; sign-off `goals` pass | run 22 (d627c41) |
 | cells | about 31,000 (estimate) | 71,749 at synthesis (top 57,659, partition 14,090) | sign-off `size`, run 22 (d627c41) |
-| peak power, typical corner | (none) | partition 32.15 mW; whole block 113.3 mW | sign-off `power`, runs 22, 23 |
-| IR drop at the peak workload, each rail, taps as sources | 0.8% | top VDD 7.24 mV (0.603%), VSS 6.98 mV (0.582%); partition VSS 3.93 mV (0.327%), VDD_CMB 2.12 mV (0.177%) | sign-off `ir`, runs 22, 23 (the top's figures are equal in both) |
+| peak power, typical corner | (none) | partition 32.15 mW; whole block 113.3 mW | sign-off `power`, runs 22 (d627c41), 23 (1810896, 3ae7633) |
+| IR drop at the peak workload, each rail, taps as sources | 0.8% | top VDD 7.24 mV (0.603%), VSS 6.98 mV (0.582%); partition VSS 3.93 mV (0.327%), VDD_CMB 2.12 mV (0.177%) | sign-off `ir`, runs 22 (d627c41), 23 (1810896, 3ae7633); the top's figures are equal in both |
 | antennas across the partition's edge | ratio within 200 (220 may stand) | worst 200.6 on the top's GDS with the kit's deck made strict (run 15's GDS: 509.2) | `make antenna-strict`, run 22 (d627c41) |
 | coverage | 90% lines and branches | 99.5% / 98.9% top, 99.3% / 98.8% partition | sign-off `coverage`, run 22 (d627c41) |
 | mutants | 85% of 30, 70% of 20 control | 86.7% / 90% top, 93.3% / 100% partition | sign-off `mutants`, run 22 (d627c41) |
-| routing, DRC (main decks), LVS | clean | both levels pass all three | runs 22, 23 |
+| routing, DRC (main decks), LVS | clean | both levels pass all three | runs 22 (d627c41), 23 (1810896, 3ae7633) |
 
 IR drop at the peak workload, run 22 (scale in mV, taps as squares, worst point circled):
 
