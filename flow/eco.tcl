@@ -52,13 +52,13 @@ repair_design -verbose -slew_margin $::env(ECO_DESIGN_MARGIN) -cap_margin $::env
 eco_figures "after repair_design"
 repair_design -verbose -slew_margin $::env(ECO_DESIGN_MARGIN) -cap_margin $::env(ECO_DESIGN_MARGIN)
 eco_figures "after the second repair_design"
-# Setup by sizing and pin swaps only, unless ECO_SETUP_BUFFERS is 1: a new or merged net is timed on
-# a straight-line estimate, and the detailed router may take it round the SRAM columns (run 11)
 # Setup is repaired with the test ports held at 0, as the functional modes hold them. With them free,
 # the flow's SDC times the partition's scan_en pin at a quarter period, which no sizing meets, and
 # repair stopped there with the trellis 18 ps short (run 21). Shift runs at 40 ns.
 set_case_analysis 0 [get_ports {test_mode scan_en}]
 eco_figures "with the test ports at 0"
+# Setup by sizing and pin swaps only, unless ECO_SETUP_BUFFERS is 1: a new or merged net is timed on
+# a straight-line estimate, and the detailed router may take it round the SRAM columns (run 11)
 if {[env_var_equals ECO_SETUP_BUFFERS 1]} {
   repair_timing -setup -verbose -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100
 } else {
