@@ -58,7 +58,12 @@ if {$sdc_mode eq "cmb_off"} {
 if {![info exists sdc_views]} {
   set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 }
-set_load 0.020 [all_outputs]
+# write_timing_model sets the outputs' loads aside but keeps the delays that it found with them, and
+# then adds each load of its table on top: the views read 0.08 to 0.09 ns late at slow (run 23). So
+# the views are written without the load (scripts/flat_views.tcl sets sdc_views_unloaded).
+if {![info exists sdc_views_unloaded]} {
+  set_load 0.020 [all_outputs]
+}
 set_timing_derate -early 0.95 -cell_delay
 set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay

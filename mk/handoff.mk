@@ -1,13 +1,18 @@
 # Hand-off views of the block for chip integration (scripts/handoff.py): the top's timing views one
-# corner a session on the whole sign-off run's extraction and its LEF abstract, one SDC a sign-off mode,
+# corner a session from flat timing of both levels on the whole sign-off runs' netlists and extraction
+# (scripts/flat_views.tcl), its LEF abstract from the flow, one SDC a sign-off mode,
 # the GDS, all from the ECO stage, the UPF, and the netlists and each corner's SPEF of both levels from
 # their whole sign-off runs, in build/handoff with a MANIFEST
 HANDOFF = build/handoff
 .PHONY: handoff handoff-bad
 handoff:
-	for corner in slow typ fast; do $(EQ_FLOW) FLOW_VARIANT=$(ECO_VARIANT) run RUN_SCRIPT=$(CURDIR)/flow/abstract.tcl \
-	  RUN_LOG_NAME_STEM=abstract_6_final_$$corner ABSTRACT_SOURCE=6_final CORNERS=$$corner \
-	  ABSTRACT_SPEF=$$(ls $(CURDIR)/$(EQ_SIGNOFF)/parasitics/$${corner}_*.spef 2>/dev/null) || exit 1; done
+	$(EQ_FLOW) FLOW_VARIANT=$(ECO_VARIANT) run RUN_SCRIPT=$(CURDIR)/flow/abstract.tcl \
+	  RUN_LOG_NAME_STEM=abstract_6_final_slow ABSTRACT_SOURCE=6_final CORNERS=slow \
+	  ABSTRACT_SPEF=$$(ls $(CURDIR)/$(EQ_SIGNOFF)/parasitics/slow_*.spef 2>/dev/null)
+	for corner in slow typ fast; do CORNER=$$corner LIB=$(EQ_ECO)/flat_views/camogli_eq_$$corner.lib \
+	  TOP_SIGNOFF=$(EQ_SIGNOFF) CMB_SIGNOFF=$(CMB_SIGNOFF) sta -exit -no_init scripts/flat_views.tcl \
+	  > $(EQ_ECO)/flat_views_$$corner.log 2>&1 || { tail -n 20 $(EQ_ECO)/flat_views_$$corner.log; exit 1; }; \
+	  grep -q "^FLAT VIEWS WRITTEN: $$corner " $(EQ_ECO)/flat_views_$$corner.log || exit 1; done
 	for mode in func cmb_off shift; do $(EQ_FLOW) FLOW_VARIANT=$(ECO_VARIANT) run RUN_SCRIPT=$(CURDIR)/flow/handoff_sdc.tcl \
 	  RUN_LOG_NAME_STEM=handoff_sdc_$$mode HANDOFF_MODE=$$mode HANDOFF_SDC_OUT=$(CURDIR)/$(EQ_ECO)/handoff_$$mode.sdc || exit 1; done
 	$(PYTHON) scripts/handoff.py --out $(HANDOFF) --variant $(ECO_VARIANT) --cmb-variant $(CMB_VIEW_VARIANT) \

@@ -288,7 +288,7 @@ def compare(corner, view, directions, flat, ports, tolerance):
 
 
 def sdc_load(path):
-    match = re.search(r"^set_load\s+([0-9.]+)\s+\[all_outputs\]", open(path).read(), re.M)
+    match = re.search(r"^\s*set_load\s+([0-9.]+)\s+\[all_outputs\]", open(path).read(), re.M)
     if not match:
         raise Failure(f"{path}: no set_load on all outputs")
     return float(match.group(1))

@@ -49,8 +49,8 @@ if {[catch {
   fail "reading the parasitics: $message"
 }
 
-# Constraints as flow/abstract.tcl reads them for the views: the flow's SDC without the driving cell,
-# propagated clocks from the ports with no source latency
+# Constraints as scripts/flat_views.tcl reads them for the views: the flow's SDC without the driving
+# cell, propagated clocks from the ports with no source latency
 set sdc_views 1
 set clock_tree_built 1
 if {[catch {source constraints/camogli_eq.sdc} message]} {
@@ -62,7 +62,8 @@ set_clock_latency -source 0 [all_clocks]
 # write_timing_model sets the port delays and the derates aside while it measures, so the derates go
 # here too. The port delays stay, since the SDC's helper refuses to remove a delay with a reference
 # pin; every figure below is taken from the port's own arrival instead. The SDC's load on the
-# outputs stays as well, and the views' tables are read at that load.
+# outputs stays as well (the views are written without it), and the views' tables are read at that
+# load.
 unset_timing_derate
 
 # Every driver that drives a load must be annotated. The unannotated ones left are the clock tree's

@@ -2,7 +2,8 @@
 """Collect the block's hand-off views for chip integration and hold them to what integration needs.
 
 Views of the top level camogli_eq, from the ECO stage of both levels: GDS (the partition merged in),
-LEF abstract with every supply pin, Liberty at each corner, one SDC a sign-off mode and the UPF. The
+LEF abstract with every supply pin, Liberty at each corner (timed flat on both levels' sign-off
+netlists and extraction, scripts/flat_views.tcl), one SDC a sign-off mode and the UPF. The
 netlists and SPEF of both levels come from each level's whole sign-off run, one SPEF a corner as its
 extraction wrote them, with the netlist that extraction read (it keeps the antenna diodes, which the
 flow's netlist leaves out). The partition's own LEF and Liberty come along, since its netlist and
@@ -49,7 +50,7 @@ def views(args):
         for corner in CORNERS.values():
             files.append((f"{folder}/parasitics/{corner}.spef", f"spef/{level}.{corner}.spef"))
     for corner in CORNERS:
-        files.append((f"{top}/camogli_eq_{corner}.lib", f"lib/camogli_eq_{corner}.lib"))
+        files.append((f"{top}/flat_views/camogli_eq_{corner}.lib", f"lib/camogli_eq_{corner}.lib"))
         files.append((f"{cmb}/camogli_cmb_{corner}.lib", f"lib/camogli_cmb_{corner}.lib"))
     for mode in MODES:
         files.append((f"{top}/handoff_{mode}.sdc", f"sdc/camogli_eq.{mode}.sdc"))
