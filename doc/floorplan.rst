@@ -63,10 +63,10 @@ larger:
 
 With the SRAMs that is 2.484 mm\ :sup:`2`, or 62.7% of the first outline, so the outline
 was derived again from the netlists. At 52%, 2.484 mm\ :sup:`2` needs a core of
-4.777 mm\ :sup:`2`, and a 5:1 strip of that area is 977.5 um high. We round the height
+4.777 mm\ :sup:`2`, and a 5:1 strip of that area is 977.5 um high. The height is rounded
 up to 259 rows of 3.78 um (979.02 um). The width must be 60 supply strap pitches (see
 Power grid), and both the width and the partition's offset at 40% of it must be whole
-multiples of the 0.48 um site, which allows steps of 2.4 um. We take 4,884 um, which gives
+multiples of the 0.48 um site, which allows steps of 2.4 um. The width is 4,884 um, which gives
 4.782 mm\ :sup:`2`, a flat utilization of 51.96% and a ratio of 4.99:1.
 
 .. list-table::
@@ -373,8 +373,8 @@ Wire estimates
 
 Up to run 14 the flow estimated wires with the platform's nominal capacitances, and the
 routed partition then missed setup by 1.420 ns in sign-off's view where the flow's own
-repair had reported +0.008 ns. We fitted each net's extracted capacitance (sign-off's
-extraction, slow corner) to its routed length on each layer, over 6,695 nets of the
+repair had reported +0.008 ns. Each net's extracted capacitance (sign-off's extraction,
+slow corner) was fitted to its routed length on each layer, over 6,695 nets of the
 partition and 17,017 of the top from run 14's databases (run 17). In fF/um:
 
 .. list-table::
@@ -609,7 +609,7 @@ the SDC is read again once the clock tree is built.
 
 Every signal between the levels is a register at each end with buffered wire and at most
 one clamp between them. The top's side runs up to 1.5 mm through a clamp, about 0.7 ns of
-wire at 0.44 ns/mm plus the clamp, a register's clock-to-output and its setup, so we give
+wire at 0.44 ns/mm plus the clamp, a register's clock-to-output and its setup, so the budget gives
 it 5 ns. The partition keeps the remaining 3.1 ns (after the 250 ps uncertainty) for the
 short run from its west-edge pins to the registers beside them.
 

@@ -94,7 +94,7 @@ both directions. The block's constraints already spend that 100 ps as extra unce
 between the two clocks. The timing model cannot show these paths, because they start and
 end inside the block, so this skew must be checked at chip level as a separate rule.
 
-We suggest the following check in the chip's timing run, at the slow and fast corners with
+The following check is suggested in the chip's timing run, at the slow and fast corners with
 the chip's own derates. Take the latest arrival of ``clk`` at the block's pin less the
 earliest arrival of ``aclk`` at its pin, and the other way round. Both must be at most
 0.1 ns. Note that a divider that makes ``aclk`` from ``clk`` adds its clock-to-output to
@@ -410,7 +410,7 @@ The chip team should know that in the views of run 22:
 - the latest clock-tree latency of ``clk`` is 1.18 ns at the slow corner against 4.24 ns
   at the partition's registers, so the chip's tree must not be balanced on it;
 - the clock-to-output and input-to-output arcs read up to 115 ps above flat timing at the
-  slow corner (pessimistic), a cause we have not traced;
+  slow corner (pessimistic), a cause not traced;
 - the setup of ``rst_n`` at ``clk`` is 87 ps optimistic at the slow corner, the only arc
   beyond 50 ps on the optimistic side.
 

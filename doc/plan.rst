@@ -109,7 +109,7 @@ Combining
 
 The first repetition of a block (repetition 0) is written into its context unchanged,
 without reading it, and its channel becomes the phase reference. For every later
-repetition we compute the correlation of the context's channel sum *H* with the new
+repetition the combiner computes the correlation of the context's channel sum *H* with the new
 channel *h*, taking each antenna's I and Q as one complex tap:
 
 .. math::
@@ -192,7 +192,7 @@ whitening, 20 for the matched filter), which ``LANES`` lanes share.
 Trellis
 ~~~~~~~
 
-The trellis has 16 states holding the last four bits. We use Ungerboeck's form of the
+The trellis has 16 states holding the last four bits. It uses Ungerboeck's form of the
 metric, which needs only additions once *z* and *s* are known:
 
 .. math::

@@ -17,7 +17,7 @@ The RTL came out at 71,500 cells and 1.02 mm\ :sup:`2` where the plan had 31,000
 and 0.59 mm\ :sup:`2`. Both levels also missed their own placement targets with the first
 outline (partition 63.9% against 60, top 84.8% against 76).
 
-We derived the outline again from these netlists at 52%: 4.777 mm\ :sup:`2` of core, 259
+The outline was derived again from these netlists at 52%: 4.777 mm\ :sup:`2` of core, 259
 rows high (979.02 um) and 4,884 um wide, so that the width stays 60 supply strap pitches
 and the partition's offset a whole number of sites. The strap pitch follows the width
 (81.4 um), so every chip tap still falls on a strap centre. The partition keeps the east

@@ -1,7 +1,7 @@
 Hand-off views held to flat timing
 ==================================
 
-We ran the new model check (``make model-check``) on the build of run 15: the top's Liberty
+The new model check was run (``make model-check``) on the build of run 15: the top's Liberty
 views as ``make handoff`` collected them from the ECO stage (MANIFEST commit bea5505), and
 both levels' netlists and SPEF from their whole sign-off runs. The hand-off itself was
 collected again with ``scripts/handoff.py``, which now takes the UPF and sign-off's SPEF of
@@ -69,11 +69,11 @@ they are pessimistic by up to 0.17 ns, but for the setup of ``scan_in[11:8]``, w
 through the partition's view, and the hold of ``scan_en`` at ``aclk``, up to 0.065 ns
 optimistic.
 
-The clock-to-output arcs are 14 to 76 ps above flat timing even at the typical corner. We
-checked on a wrapper netlist that sta reads a view's table at the SDC's 20 fF plus the pin's
+The clock-to-output arcs are 14 to 76 ps above flat timing even at the typical corner. A
+check on a wrapper netlist showed that sta reads a view's table at the SDC's 20 fF plus the pin's
 own capacitance, which is where the check reads it. For ``m_axis_tuser[11]`` flat timing
 gives the same arrival at 0 and 20 fF, since its output buffer sees a 1.0 ns input slew,
-while the view's table rises by 85 ps over the same range. We have not traced this further.
+while the view's table rises by 85 ps over the same range. This was not traced further.
 
 The typical view was written in a session that had no Liberty for the partition, because
 the top's flow configuration adds the partition's slow and fast views only. Its 24 arcs
@@ -84,8 +84,8 @@ through the partition (setup, hold and clock-to-output of ``scan_in[11:8]`` and
 The latest clock-tree latency of ``clk`` is 1.23 ns in the slow view against 4.76 ns flat
 (at a register of the partition), which is less than the view's own earliest latency of
 2.44 ns. The earliest latency (at a memory's clock pin) and both latencies of ``aclk`` agree
-with flat timing within 30 ps, so we take it that ``write_timing_model`` leaves the
-partition's own tree out of the latest one. We have not traced this in the tool.
+with flat timing within 30 ps, so ``write_timing_model`` appears to leave the
+partition's own tree out of the latest one. This was not traced in the tool.
 
 Failing on a bad input
 ----------------------

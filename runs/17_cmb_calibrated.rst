@@ -4,7 +4,7 @@ Partition: wire estimates fitted to sign-off's extraction
 Run 14 left the routed partition 1.420 ns short of setup in sign-off's view, with 60 pins
 over the slew limit and 22 over the capacitance limit, while the flow's own repair after
 global routing had reported +0.008 ns. The ECO stage took most of it back, but not the
-causes. We compared the flow's wire estimates with what sign-off extracts from the same
+causes. The flow's wire estimates were compared with what sign-off extracts from the same
 routed databases: a least-squares fit of each net's extracted capacitance (slow corner) to
 its routed length on each layer, over 6,695 nets of the partition and 17,017 of the top
 (run 14's databases).

@@ -9,7 +9,7 @@ averages power over that window (``power.from_ns`` and ``power.to_ns``), where i
 averaged over the whole run, reset and start-up included. ``FIGURE burst_cycles`` over the
 same window is 1,151.
 
-We ran ``signoff run --only power,ir`` on the databases of runs 14 (partition) and 15
+``signoff run --only power,ir`` ran on the databases of runs 14 (partition) and 15
 (top), with the new bench and window:
 
 .. code-block:: text

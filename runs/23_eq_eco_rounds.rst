@@ -4,7 +4,7 @@ Top level: the ECO stage on run 22's routed database
 Run 22's top level missed setup by 0.203 ns on three trellis endpoints after one ECO round.
 That round had timed the flow's SDC, in which ``scan_en`` is free, stopped on the
 partition's ``scan_en`` pin (-0.345 ns in its view, not timed by sign-off in a functional
-mode) and left the trellis alone. We ran the ECO stage as it now stands on run 22's routed
+mode) and left the trellis alone. The ECO stage as it now stands was run on run 22's routed
 top (``flow/eco.tcl`` with the test ports held at 0 for setup repair, commits c2e2c15 and
 1810896), in the build folder of run 22, as extra flow variants; the partition and its
 views are run 22's.
