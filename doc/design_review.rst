@@ -5,8 +5,8 @@ The plan was checked against the requirements before design work began, by worki
 concrete cases through it. Each row is a fault that a case showed, with its fix and the
 test or run that now covers it. Rows DR13 to DR16 come from a second reading of the plan.
 Bench runs are named by their plusargs (``+test=NAME``) and listed in *Testbench runs*.
-Sign-off's bench and gate simulation groups passed in runs 14 (both levels), 15 (top) and
-20 (partition).
+Sign-off's bench and gate simulation groups passed at both levels in run 27, the
+``make signoff`` that signs off the block.
 
 .. list-table::
    :header-rows: 1
@@ -32,7 +32,7 @@ Sign-off's bench and gate simulation groups passed in runs 14 (both levels), 15 
      - Repetition 0 writes its context without reading it.
      - bench ``combine`` (back-to-back blocks in one context); sequencing simulation
        (off, on, off, 4 outputs checked against the model over 4 power-ups), passed on
-       the final netlists of runs 14 and 15
+       the final netlists of run 27
    * - DR3
      - A block that straddles power-up, or whose schedule entry is rewritten, was
        combined into a context holding nothing valid.
@@ -61,9 +61,9 @@ Sign-off's bench and gate simulation groups passed in runs 14 (both levels), 15 
        switch.
      - high
      - ``test_mode`` holds the isolation at 0 and ``cmb_pwr_en`` at 1.
-     - ``shift`` mode case analysis, timed at sign-off (top +4.68 ns setup in ``shift``,
-       run 15); scan flush of all 16 chains, chains 8 to 11 through the clamps, passed on
-       the final netlists of runs 14 and 15
+     - ``shift`` mode case analysis, timed at sign-off and flat (+4.716 ns setup in
+       ``shift`` at slow, run 27); scan flush of all 16 chains, chains 8 to 11 through the
+       clamps, passed on the final netlists of run 27
    * - DR7
      - An off request followed at once by an on request released isolation before the
        rail dipped; power-good was never watched again.
@@ -78,7 +78,7 @@ Sign-off's bench and gate simulation groups passed in runs 14 (both levels), 15 
      - high
      - No ring or core margin in the partition; rows flush with the edges; halos at most
        20 um on pin edges, 10 um on back edges, none outside.
-     - floorplan check in CI; sign-off's placement group (runs 14 and 20)
+     - floorplan check in CI; sign-off's placement group at both levels (run 27)
    * - DR9
      - A register at an SRAM input gives about 0.35 ns of clock-to-output against 0.7 to
        1.0 ns of hold at the slow corner.
@@ -86,8 +86,8 @@ Sign-off's bench and gate simulation groups passed in runs 14 (both levels), 15 
      - Every SRAM clock pin arrives at least 0.8 ns before its registers, built by the
        clock script.
      - the clock script's lead report (1.081 ns partition, run 08; 1.217 ns top, run 10);
-       hold at sign-off, met at both levels (partition +0.067 ns, run 20; top +0.048 ns
-       in every mode, run 15)
+       hold at sign-off, met at both levels in every mode (partition +0.067 ns, top
+       +0.052 ns, run 27)
    * - DR10
      - Each level reports its own utilization, so a check held to 52% failed at both
        levels.
@@ -99,9 +99,9 @@ Sign-off's bench and gate simulation groups passed in runs 14 (both levels), 15 
      - Both levels' grids join at the boundary, where their drops add to 3.2%.
      - medium
      - Each level's IR limit is 0.8% on every rail.
-     - sign-off's ``ir`` group, passed at both levels (top VDD 8.93 mV or 0.744%, run 15;
-       partition VSS 3.62 mV, run 14); at the peak workload top VDD 9.07 mV (run 19) and
-       partition VSS 3.93 mV (run 20)
+     - sign-off's ``ir`` group at the peak workload, passed at both levels in run 27: top
+       VDD 7.24 mV (0.603%) and VSS 6.98 mV (0.582%) with the Metal5 ties, partition VSS
+       3.93 mV (0.327%) and VDD_CMB 2.12 mV (0.177%)
    * - DR12
      - Sixteen rotated samples summed past the 16-bit range.
      - low
@@ -116,8 +116,7 @@ Sign-off's bench and gate simulation groups passed in runs 14 (both levels), 15 
        clock, so a cleared register changes on an edge and every path through a clear
        pin into the other domain is timed.
      - bench ``resets`` and ``reset_length``; recovery of the clear pins at sign-off, met
-       at the top (run 15) and in the partition (runs 17 and 20); the ``reset`` crossings
-       of the top (run 15)
+       at both levels (run 27); the ``reset`` crossings of the top (run 27)
    * - DR14
      - A reset on the power-good synchronizer fakes a fall of power-good (abrupt off
        after ``aresetn`` alone) or a stale high (after ``rst_n`` alone).
@@ -141,7 +140,7 @@ Sign-off's bench and gate simulation groups passed in runs 14 (both levels), 15 
      - A 100 ps port skew budget is added to the uncertainty between the two clocks in
        both directions and handed to the chip as a check in the integration notes.
      - constraints (``set_clock_uncertainty`` between the clocks), timed in every mode at
-       sign-off (run 15); *Camogli-EQ integration notes*, section Clocks
+       sign-off (run 27); *Camogli-EQ integration notes*, section Clocks
 
 The same check recomputed and found sound the SRAM area (1.464 mm2), the first outline
 (3.95 mm2 at 4.99:1), the crossing of the strip (about 0.44 ns/mm buffered), the
@@ -153,26 +152,13 @@ synthesized netlists (4.78 mm2, run 01), and the partition's reset budget was mo
 What has been run
 -----------------
 
-Every row was covered on the design of runs 14 and 15, the whole ``make signoff`` of both
-levels and the top rebuilt with its pins off the supply via stacks. The partition was then
-rebuilt with the fitted wire estimates, the SRAM pin buffers and the reset budget moved to
-its side (runs 17 and 20). Run 20's whole sign-off of it passed every group except two
-pending rows that had nothing left under them and the ``record`` check, whose figures
-differ from run 14's. Nothing is signed off.
+Every row was covered on the design of run 27, ``make signoff`` from a clean checkout of
+a5ce133: both levels rebuilt from the RTL to GDS through their ECO stages, the whole
+sign-off run of each level (``SIGNOFF PASS`` at both), the sequencing simulation, scan
+flush, flat timing and the strict antenna deck on its final databases, and the hand-off
+views with their model check. Run 25, the same ``make signoff`` at 50f9f59, gave the same
+figures.
 
-These have not been run since:
-
-* The sequencing simulation, scan flush and flat timing on run 20's partition. They last
-  ran on the final netlists of runs 14 and 15.
-* A top level with the fitted wire estimates, the SRAM output buffers, the Metal5 ties,
-  the antenna diodes and setup repair without rebuffering, taken through its ECO stage and
-  sign-off. Run 18 had the estimates and the input buffers only. It read -0.858 ns setup
-  and -0.008 ns hold at sign-off on its routed database and was stopped before the ECO
-  stage.
-* The top's IR drop with the Metal5 ties at the peak workload. The ties were tried on run
-  15's database and workload only (VDD 0.613%, run 19).
-* The model check on views written on sign-off's extraction. Run 16 failed it on the
-  older views.
-
-The records of runs 14 to 20 do not quote the clock script's SRAM lead report, so DR9's
-lead figures are still those of runs 08 and 10.
+The clock script's SRAM lead report is not quoted in the records after run 10, so DR9's
+lead figures are still those of runs 08 and 10; hold at the SRAM inputs is met at
+sign-off in run 27.

@@ -185,9 +185,12 @@ the slow, typical and fast corners, each written in a session of its own
 placement, and the full flow from the partition's ECO stage. A view of a routed database
 is timed on sign-off's extraction at its own corner, since views written on the flow's
 nominal extraction were up to 0.39 ns optimistic at the slow corner against flat timing
-(run 16). Views written this way (runs 22 and 23) come within 50 ps of flat timing on most
-arcs but still fail ``make model-check``, above all on the latest clock-tree latency of
-``clk``. Before placement the partition's inputs still drive their whole nets,
+(run 16). These views are timed with ideal slews at the partition's pins, while the top
+drives the partition's clock pin from its clock gate at 0.23 ns and ``rst_n`` at 0.65 ns of
+slew at slow; read through them, the top's setup of ``rst_n`` and ``test_mode`` came out up
+to 87 ps early and the partition's clock latency 111 ps short of flat timing (run 26). Flat
+timing of both levels is the check that sees the real combination, and the top's hand-off
+views are timed flat (``scripts/flat_views.tcl``), not through these. Before placement the partition's inputs still drive their whole nets,
 11.5 pF on ``rst_n``, and with that load the top's timing-driven placement stopped inside
 repair. The abstract script therefore buffers the inputs in its own session, as placement
 will. Note that an abstract written before the clock tree is built models the partition's
@@ -363,7 +366,7 @@ and run 19 measured it on the databases of runs 14 and 15. Worst static drop in 
      -
 
 Every rail meets 0.8%. With the ties in the grid, the top's drop at the peak workload is
-7.24 mV on VDD (0.603%) and 6.98 mV on VSS (0.582%) in runs 22 and 23. At the peak the partition
+7.24 mV on VDD (0.603%) and 6.98 mV on VSS (0.582%) in runs 22, 23, 25 and 27. At the peak the partition
 drew 31.2 mW on run 14's database and 32.1 mW on run 20's, against 28.2 mW on the first
 workload. The top's power at the peak (109.3 mW, run 19) still counts the partition at
 the 28.16 mW of run 14.
@@ -457,7 +460,7 @@ channel beside its bank, where ``repair_design`` sees it.
      - no pin over slew or capacitance
 
 The input buffers were within 33 um of their pins in run 17. With the output buffers the
-top had no pin over slew or capacitance in runs 21, 22 and 23.
+top had no pin over slew or capacitance in runs 21 to 27.
 
 Clock trees
 -----------
@@ -511,8 +514,10 @@ chain, and no database of the partition has one.
 ``unbuffer,sizeup,swap,clone,split``, which the repairs after the clock tree and after
 global routing use. Sizing, pin swaps, cloning and load splitting stay. The partition keeps
 the flow's default moves. With this setting the repair after global routing ended at
--0.382 ns in the flow's view (run 21, against -0.760 ns in run 18) and at -0.542 ns in run
-22, and the top's ECO stage, two rounds with buffers allowed, takes the rest (run 23).
+-0.382 ns in the flow's view (run 21, against -0.760 ns in run 18) and at -0.542 ns in
+runs 22, 25 and 27, and the top's ECO stage, two rounds with buffers allowed, takes the rest
+(run 23; in one ``make signoff``, runs 25 and 27: +0.020 ns after the first round in its
+view, +0.136 ns after the second, +0.088 ns at sign-off).
 
 Antenna diodes at the partition's edge
 --------------------------------------
@@ -529,7 +534,7 @@ them in place, and a second run on the same database finds them there and adds n
 The script stops if a partition pin is not on its west edge or a diode is not on its pin's
 net, and reports each kind's count and its largest distance from its pin. On run 15's
 clock-tree database it placed 125 diodes (69 at inputs, 56 at gates) and left the
-placement legal with one other cell moved. In run 22 the top's GDS (partition merged in)
+placement legal with one other cell moved. In runs 22, 25 and 27 the top's GDS (partition merged in)
 passed ``make antenna-strict`` with a worst ratio of 200.6, where run 15's had failed it at
 509.2 on the partition's ``wr_valid`` input.
 
@@ -563,8 +568,11 @@ With the fitted wire estimates and the SRAM pin buffers, the routed partition me
 setup, recovery, slew and capacitance in sign-off's view before the ECO stage, which then
 only repairs hold. In run 20 it took hold from -0.012 to +0.060 ns in its own view with
 12 cells new, moved or resized, and sign-off read +0.417 ns setup and +0.067 ns hold, with
-no pin over slew or capacitance. At the top the stage last ran in run 15, where it took
-setup from -0.239 to +0.038 ns in its own view. Run 18 was stopped before it.
+no pin over slew or capacitance; runs 22, 25 and 27 reproduced these figures. At the top the
+stage runs twice with buffers allowed and a 0.15 ns margin: from -0.195 ns (with the test
+ports held at 0) to +0.020 ns in its own view, then on sign-off's extraction of that round
+from -0.006 to +0.136 ns, and sign-off reads +0.088 ns setup and +0.052 ns hold (runs 23,
+25 and 27).
 
 Port budgets
 ------------
@@ -620,7 +628,7 @@ same path had 3.50 ns of slack against its 5 ns in run 15. ``constraints/camogli
 and the partition's sign-off configuration therefore give the top's side 3.5 ns, which
 leaves the partition 4.58 ns, and recovery from ``rst_n`` has been met on the partition's
 routed database since (runs 17 and 20). Flat timing of both levels meets every path
-across the boundary with it (run 23).
+across the boundary with it (runs 23, 25 and 27).
 
 Modes
 -----
@@ -678,3 +686,14 @@ no arrival in ``shift``. The flow check lets only these through, and counts them
 scan flop has its SCD pin connected. From detailed placement on, the floorplan check
 traces every chain from its ``scan_in`` to its ``scan_out`` port, through the buffers that
 repair adds and, at the top, through the partition between its own scan ports.
+
+What was run
+------------
+
+The figures in this document name their runs. The layouts that are signed off are those
+of run 27, ``make signoff`` from a clean checkout of a5ce133 (run 25, and runs 22 and 23
+together, gave the same figures), and the floorplan checks above run in CI on every landing. Not run: the
+kit's extra DRC rule set (sign-off leaves it out of a release of over 10,000 cells); the
+clock script's SRAM lead report after run 10; the partition's Liberty views with the
+slews that the top gives its pins, which would change the top's build (see the section Top
+level, and run 26).

@@ -23,7 +23,7 @@ Every signal pin is on the west, north or south edge. The east edge has none.
      - ports
      - layer
      - range allowed (um)
-     - placed in run 15 (um)
+     - placed in runs 15 and 27 (um)
    * - west
      - ``test_mode``, ``scan_en``, ``scan_in[11:0]``, ``scan_out[11:0]``
      - Metal3
@@ -207,7 +207,7 @@ the Metal1 rails, since no TopMetal1 joins the straps. The flow therefore adds M
 west of the partition (``flow/pdn_ties.tcl``). They are 4 um wide, alternate between VSS
 and VDD every 30 um of height, each centred on a Metal1 rail of its own net, and join every
 TopMetal1 strap of that net that they cross. They stop 2 um short of every macro. The
-ties are in the top from run 21 on, and the views of run 22 have them. They lie
+ties are in the top from run 21 on, and the views of run 27 have them. They lie
 under the block's Metal5 obstruction and change nothing at its boundary.
 
 TopMetal2
@@ -215,7 +215,7 @@ TopMetal2
 
 The block uses no TopMetal2, which belongs to the chip. ``make topmetal2-check``
 (``scripts/topmetal2_check.py``) measures it on the top's GDS with the partition merged
-in. On run 15's GDS it found no shape on TopMetal2 or TopVia2, so the block's TopMetal2
+in. On the GDS of runs 15, 25 and 27 it found no shape on TopMetal2 or TopVia2, so the block's TopMetal2
 density is 0% of its 4,781,534 um\ :sup:`2`, and no TM2.bR space. The LEF has no
 obstruction on TopMetal2, so the chip may route and fill over the whole block.
 
@@ -253,27 +253,27 @@ the taps comes on top of these figures.
      - top
      - 7.24 mV (0.603%)
      - 0.8%
-     - runs 22 and 23
+     - run 27
    * - VSS
      - top
      - 6.98 mV (0.582%)
      - 0.8%
-     - runs 22 and 23
+     - run 27
    * - VDD_CMB
      - partition
      - 2.12 mV (0.177%)
      - 0.8%
-     - run 22
+     - run 27
    * - VSS
      - partition
      - 3.93 mV (0.327%)
      - 0.8%
-     - run 22
+     - run 27
 
 These are at the peak workload (all 24 contexts combining back to back), averaged over its
 steady state, at the typical corner, with the Metal5 ties in the top's grid. Even if both
 worst VSS drops fell at the boundary, they would add to 0.91%, within the 1.6%. The drop
-maps of run 22 are in the run records, each with its scale in mV, the taps and the worst
+maps of run 27 are in the run records, each with its scale in mV, the taps and the worst
 point.
 
 Test
@@ -306,8 +306,8 @@ clamps. Scan shift runs with ``scan_en`` 1 and both clocks at 25 MHz. The scan p
      - ``clk``
      - 598 or 599
 
-The lengths are those of run 14's scan flush on the final netlists, and run 15's flush gave
-the same. The longest chain takes 956 shift cycles, 38.2 us at 25 MHz. The eight flops of
+The lengths are those of the scan flush on the final netlists of run 27 (runs 14, 15 and 25
+gave the same). The longest chain takes 956 shift cycles, 38.2 us at 25 MHz. The eight flops of
 the reset and power-good synchronizers are on no chain. Sign-off times scan shift only.
 Capture (``test_mode`` 1, ``scan_en`` 0) is not a mode of its own, so capture timing is not
 signed off.
@@ -362,16 +362,31 @@ leaves them out and would not match the SPEF net for net.
 Timing model
 ------------
 
-The Liberty model is written one corner per session from the routed block. Paths inside
-the block are not in it, including those between ``clk`` and ``aclk``. Port budgets are
-those of the specification: 3.75 ns on ``s_axis_*``, 3.3 ns on ``m_axis_*`` and 8.3 ns on
-``s_axil_*`` and ``cmb_pwr_en``, each counted from the mean clock arrival at the block's
-port registers, with ``cmb_pwr_good`` asynchronous.
+The Liberty model is written one corner per session, by ``write_timing_model`` in sta, from
+flat timing of both levels: the sign-off netlists of the top and the partition and each
+level's sign-off SPEF of that corner (``scripts/flat_views.tcl``). Paths inside the block
+are not in it, including those between ``clk`` and ``aclk``. Port budgets are those of the
+specification: 3.75 ns on ``s_axis_*``, 3.3 ns on ``m_axis_*`` and 8.3 ns on ``s_axil_*``
+and ``cmb_pwr_en``, each counted from the mean clock arrival at the block's port registers,
+with ``cmb_pwr_good`` asynchronous. The views are written from the flow's SDC without its
+driving cell and without its 20 fF output load: each output's table is indexed by the whole
+load on its driver, whose share inside the block is the pin's ``capacitance``. The cell's
+``area`` is the sum of its cells and SRAMs (2,804,840 um\ :sup:`2` in the slow view of run
+26), not the outline, which is in the LEF.
+
+The flow's own views of the top, which read the partition through the partition's Liberty
+views, are not handed off. In run 26 they were 81 to 96 ps late on every output (the tool
+counted the SDC's output load twice), gave the latest clock-tree latency of ``clk`` as
+1.18 ns against 4.24 ns (the tool left out the partition's own tree), and read the setup
+of ``rst_n`` and ``test_mode`` up to 87 ps early, since the partition's views are timed with
+ideal slews at its pins while the top drives some of them slowly.
 
 ``make model-check`` holds each corner's view to flat timing of both levels in sta, on the
-netlists and SPEF of the sign-off runs. The constraints are read as the views were written:
-the flow's SDC without the driving cell, propagated clocks from the ports with no source
-latency, and no derates. Every arc of the view is compared with its flat figure:
+netlists and SPEF of the sign-off runs, measured path by path rather than by
+``write_timing_model``. The constraints are read as the views were written (no driving
+cell, propagated clocks from the ports with no source latency, no derates), with the SDC's
+20 fF on the outputs, at which the views' tables are read. Every arc of the view is
+compared with its flat figure:
 
 .. list-table::
    :header-rows: 1
@@ -390,37 +405,42 @@ latency, and no derates. Every arc of the view is compared with its flat figure:
 
 A view passes when every arc is within 50 ps of flat timing and no arc is found on one
 side only. Hold repair and the ECO's setup repair leave 50 ps on every path, so a larger
-error in the view can hide a violation at chip level.
+error in the view can hide a violation at chip level. Since both sides time the same flat
+design, the check holds the way the views are written and read, not the partition's own
+views.
 
-The views of run 22 (``make signoff`` at d627c41) were written on sign-off's extraction of
-each corner, the typical one with the partition's typical view, and still fail the check:
+The views of run 27 (``make signoff`` at a5ce133) pass:
 
 .. code-block:: text
 
-   MODEL slow_1p08V_125C: 742 of 742 arcs matched; worst view - flat in ns: setup -0.087 (setup rst_n rise at clk rising),
-     hold +0.041, clock to output +0.115, combinational +0.092, clock tree -3.067 (max_clock_tree_path clk fall); 186 faults
-   MODEL typ_1p20V_25C: 742 of 742 arcs matched; ... setup -0.053, clock to output +0.073, clock tree -1.993; 149 faults
-   MODEL fast_1p32V_m40C: 742 of 742 arcs matched; ... setup -0.041, hold +0.041, clock to output +0.045; 2 faults
+   MODEL slow_1p08V_125C: 742 of 742 arcs matched; worst view - flat in ns: setup -0.000,
+     hold +0.000, clock to output -0.006 (clk rising -> m_axis_tuser[5] rise),
+     combinational -0.001, clock tree +0.000; 0 faults
+   MODEL typ_1p20V_25C: 742 of 742 arcs matched; ... clock to output -0.006; 0 faults
+   MODEL fast_1p32V_m40C: 742 of 742 arcs matched; ... clock to output -0.005; 0 faults
+   MODEL PASS: slow, typ, fast within 0.050 ns
 
 What the views leave out
 ------------------------
 
-The chip team should know that in the views of run 22:
-
-- the latest clock-tree latency of ``clk`` is 1.18 ns at the slow corner against 4.24 ns
-  at the partition's registers, so the chip's tree must not be balanced on it;
-- the clock-to-output and input-to-output arcs read up to 115 ps above flat timing at the
-  slow corner (pessimistic), a cause not traced;
-- the setup of ``rst_n`` at ``clk`` is 87 ps optimistic at the slow corner, the only arc
-  beyond 50 ps on the optimistic side.
-
 Some things are missing from every view, whatever run wrote it:
 
-- the Liberty views have no ``pg_pin``, and VDD, VDD_CMB and VSS are plain input pins in
-  them, so a power-aware flow must take the supply of each pin from the LEF and the UPF;
+- the Liberty views have no supply pins at all (the sign-off netlists have no supply
+  ports), so a power-aware flow must take VDD, VDD_CMB and VSS and the supply of each pin
+  from the LEF and the UPF;
 - the paths between ``clk`` and ``aclk`` inside the block, which the skew check under
   Clocks stands for;
 - the LEF carries no antenna areas on its pins, so the chip must check antennas on the
   merged GDS rather than trust its router's count at the block's pins;
 - the block has no power view for chip-level IR analysis, only the drops above and the
-  drop maps in the run records;
+  drop maps in the run records.
+
+What was run
+------------
+
+The hand-off views, the IR figures and maps, the TopMetal2 measurement, the scan chain
+lengths and the model check above come from run 27 (``make signoff`` at a5ce133), whose
+``make handoff`` built the views with a ``MANIFEST`` naming that commit. Not run here,
+since they belong to the chip: the ``clk`` to ``aclk`` skew check, the drop from the
+package to the taps, antennas on the chip's own routing to the pins, and any power-aware
+read of the views.

@@ -325,3 +325,14 @@ Where requests meet
        partition because its outputs are clamped
    * - a write and a counter increment in one cycle
      - counters are read only; writes to them are ignored
+
+What was run
+------------
+
+Every port and register above, and each outcome in the table, is exercised by the
+top-level testbench against the reference model (its runs are listed in *Testbench runs*),
+in sign-off's ``bench`` and ``gatesim`` groups at both levels in run 27 (``make signoff``
+at a5ce133), on the RTL and on the synthesized and final netlists. Power control is also
+run on both levels' final netlists by the sequencing simulation of run 27. Not run: scan
+capture (``test_mode`` 1, ``scan_en`` 0), which no bench or sign-off mode covers, and any
+bench on the hand-off views.

@@ -260,7 +260,9 @@ about 1,000 cycles of work ahead of it (ingress 170, staging about 250, combiner
 360, solver about 200), which the second buffer hides. The requirement is one burst
 every 2,885 cycles (192 bursts in a 4.615 ms frame at 120 MHz). The bench measures the
 mean interval between accepted input bursts with the source always ready and the sink
-always ready, and prints it as ``FIGURE burst_cycles``.
+always ready, and prints it as ``FIGURE burst_cycles``. At the peak workload (all 24
+contexts in use, combining back to back) it is 1,151 cycles in run 27, well within the
+2,885.
 
 Clocks and resets
 -----------------
@@ -393,8 +395,19 @@ netlists is 4,884 by 979.02 um (4.78 mm\ :sup:`2`, 4.99:1), with the partition i
 60% from x = 1,953.6 um (see *Camogli-EQ floorplan*, section Outline). Later RTL changes
 need a reason from a report, a review or a failing test.
 
-The first full pass of both levels to GDS called for no RTL change after the freeze. The
-trellis's add-compare-select, which missed setup by 0.436 ns when routed (run 10), is left
-to repair on the routed database: the ECO stage takes it to -0.094 ns on the trial of run
-12, by sizing alone. The remaining misses are listed with their figures in
-``signoff/pending``.
+No RTL change was needed after the freeze. The trellis's add-compare-select, which missed
+setup by 0.436 ns when first routed (run 10), is closed on the routed database: the flow's
+fitted wire estimates, buffers at the SRAM pins and setup repair without rebuffering bring
+it to -0.542 ns after global routing, and the top's ECO stage, two rounds on sign-off's
+extraction with buffers allowed, to +0.088 ns at sign-off (run 27). Both levels sign off
+in run 27 (``make signoff`` at a5ce133), and ``signoff/pending`` is empty.
+
+What was run
+------------
+
+The arithmetic above is the reference model's, which the top-level testbench checks bit
+for bit in every run; sign-off's ``bench`` and ``gatesim`` groups passed at both levels in
+run 27. The throughput figure at the peak workload is run 27's. The throughput with every
+burst equalized (1,858 cycles) comes from the bench at 3c76bdd and was not measured again.
+The unit sizes in the section Size are those of run 01's synthesis, not of the final
+netlists.
