@@ -233,3 +233,39 @@ global routing's total, DRC the detailed router's count, area the standard cell 
      - 
      - 0
      - 
+   * - `25 <25_make_signoff.rst>`_ ``make signoff`` from a clean checkout of 50f9f59
+     - 2026-12-25
+     - both levels to GDS through the ECO stages, whole sign-off of each (SIGNOFF PASS at both), project checks
+     - +0.417 partition, +0.088 top (sign-off)
+     - 0
+     - 0.067, 0.052 (sign-off, fast)
+     - 0
+     - 0
+     - 320,477 partition, 1,020,400 top
+   * - `26 <26_flat_views.rst>`_ hand-off timing views timed flat, on the databases of runs 22 and 23
+     - 2026-12-25
+     - hand-off views and model check (0 faults)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - `27 <27_make_signoff.rst>`_ ``make signoff`` from a clean checkout of a5ce133 (release 1.0)
+     - 2026-12-25
+     - both levels to GDS through the ECO stages, whole sign-off of each (SIGNOFF PASS at both), project checks
+     - +0.417 partition, +0.088 top (sign-off)
+     - 0
+     - 0.067, 0.052 (sign-off, fast)
+     - 0
+     - 0
+     - 320,477 partition, 1,020,400 top
+   * - `28 <28_release.rst>`_ release bars on the databases of run 27
+     - 2026-12-25
+     - ``signoff run --release`` at both levels
+     - +0.417, +0.088 (sign-off)
+     - 0
+     - 0.067, 0.052 (sign-off, fast)
+     - 
+     - 0
+     - 
