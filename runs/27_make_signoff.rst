@@ -80,6 +80,12 @@ Sign-off's figures (``runs/signoff.csv``):
      - 1,151
      - 1,151
 
+Sign-off's ``mutants`` group gave the top 90% (27 of 30 caught, 3 proved equivalent)
+where run 25 gave 86.7% (26 of 30, 2 proved equivalent) on the same RTL and bench: mutant
+11, the lost reset of ``u_cmb.u_accumulate.add_write``, was proved equivalent here and
+survived there, and the run named as catching several other mutants differs between the
+two. The partition's figures (93.3% and 100%) and coverage at both levels were the same.
+
 Project checks on the final databases:
 
 .. code-block:: text
