@@ -372,7 +372,7 @@ with ``cmb_pwr_good`` asynchronous. The views are written from the flow's SDC wi
 driving cell and without its 20 fF output load: each output's table is indexed by the whole
 load on its driver, whose share inside the block is the pin's ``capacitance``. The cell's
 ``area`` is the sum of its cells and SRAMs (2,804,840 um\ :sup:`2` in the slow view of run
-26), not the outline, which is in the LEF.
+27), not the outline, which is in the LEF.
 
 The flow's own views of the top, which read the partition through the partition's Liberty
 views, are not handed off. In run 26 they were 81 to 96 ps late on every output (the tool
