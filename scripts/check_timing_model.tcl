@@ -22,31 +22,12 @@ if {$arcs_file eq ""} {
   fail "ARCS names no output file"
 }
 
-# Files
-source [file dirname [info script]]/flat_design.tcl
-set corner_name [dict get {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m40C} $corner]
-set top_signoff [setting TOP_SIGNOFF build/signoff/camogli_eq]
-set cmb_signoff [setting CMB_SIGNOFF build/signoff/camogli_cmb]
-set top_netlist $top_signoff/layout/final.v
-set cmb_netlist $cmb_signoff/layout/final.v
-set top_spef $top_signoff/parasitics/$corner_name.spef
-set cmb_spef $cmb_signoff/parasitics/$corner_name.spef
-set libraries [flat_libraries $corner]
-foreach file [concat $libraries $top_netlist $cmb_netlist $top_spef $cmb_spef constraints/camogli_eq.sdc] {
-  if {![file readable $file]} {
-    fail "missing $file"
-  }
-}
-
 # Both levels linked flat, each with its own parasitics
-if {[catch {read_flat_design $libraries $top_netlist $cmb_netlist} message]} {
-  fail "reading the design: $message"
-}
-if {[catch {
-  read_spef $top_spef
-  read_spef -path u_cmb $cmb_spef
-} message]} {
-  fail "reading the parasitics: $message"
+source [file dirname [info script]]/flat_design.tcl
+set corner_name [flat_corner_name $corner]
+if {[catch {read_signoff_runs $corner [setting TOP_SIGNOFF build/signoff/camogli_eq] \
+  [setting CMB_SIGNOFF build/signoff/camogli_cmb]} message]} {
+  fail $message
 }
 
 # Constraints as scripts/flat_views.tcl reads them for the views: the flow's SDC without the driving

@@ -1,9 +1,14 @@
 # Both levels' final netlists linked flat in sta, for flat_timing.tcl and check_timing_model.tcl
 
+# A corner (slow, typ or fast) as the libraries and sign-off's SPEF files name it
+proc flat_corner_name {corner} {
+  return [dict get {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m40C} $corner]
+}
+
 # Standard cells and memories at a corner (slow, typ or fast). The memories have no -40 C view, so
 # the fast corner takes theirs at -55 C.
 proc flat_libraries {corner} {
-  set name [dict get {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m40C} $corner]
+  set name [flat_corner_name $corner]
   set sram_name [dict get {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m55C} $corner]
   set sram $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
   set libraries [list $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_$name.lib]
@@ -24,5 +29,31 @@ proc read_flat_design {libraries top_netlist cmb_netlist} {
   link_design camogli_eq
   if {[get_cells -quiet u_cmb] eq "" || [llength [get_cells -quiet u_cmb/*]] == 0} {
     error "u_cmb was not linked to the partition's netlist"
+  }
+}
+
+# Both levels' netlists from their whole sign-off runs, linked flat at one corner, each with its
+# sign-off SPEF of that corner (check_timing_model.tcl, flat_views.tcl). An error names the missing
+# file or what could not be read.
+proc read_signoff_runs {corner top_signoff cmb_signoff} {
+  set name [flat_corner_name $corner]
+  set libraries [flat_libraries $corner]
+  set top_netlist $top_signoff/layout/final.v
+  set cmb_netlist $cmb_signoff/layout/final.v
+  set top_spef $top_signoff/parasitics/$name.spef
+  set cmb_spef $cmb_signoff/parasitics/$name.spef
+  foreach file [concat $libraries $top_netlist $cmb_netlist $top_spef $cmb_spef constraints/camogli_eq.sdc] {
+    if {![file readable $file]} {
+      error "missing $file"
+    }
+  }
+  if {[catch {read_flat_design $libraries $top_netlist $cmb_netlist} message]} {
+    error "reading the design: $message"
+  }
+  if {[catch {
+    read_spef $top_spef
+    read_spef -path u_cmb $cmb_spef
+  } message]} {
+    error "reading the parasitics: $message"
   }
 }

@@ -22,27 +22,12 @@ if {$corner ni {slow typ fast}} {
   fail "CORNER must be slow, typ or fast"
 }
 source [file dirname [info script]]/flat_design.tcl
-set corner_name [dict get {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m40C} $corner]
-set top_netlist $::env(TOP_SIGNOFF)/layout/final.v
-set cmb_netlist $::env(CMB_SIGNOFF)/layout/final.v
-set top_spef $::env(TOP_SIGNOFF)/parasitics/$corner_name.spef
-set cmb_spef $::env(CMB_SIGNOFF)/parasitics/$corner_name.spef
-set libraries [flat_libraries $corner]
-foreach file [concat $libraries $top_netlist $cmb_netlist $top_spef $cmb_spef constraints/camogli_eq.sdc] {
-  if {![file readable $file]} {
-    fail "missing $file"
-  }
-}
-if {[catch {
-  read_flat_design $libraries $top_netlist $cmb_netlist
-  read_spef $top_spef
-  read_spef -path u_cmb $cmb_spef
-} message]} {
-  fail "reading the design: $message"
+if {[catch {read_signoff_runs $corner $::env(TOP_SIGNOFF) $::env(CMB_SIGNOFF)} message]} {
+  fail $message
 }
 
-# As flow/abstract.tcl writes views: the SDC without its driving cell and its output load, clocks
-# propagated from the ports with no source latency
+# The SDC without its driving cell (as flow/abstract.tcl reads it for the partition's views) and
+# without its output load, clocks propagated from the ports with no source latency
 set sdc_views 1
 set sdc_views_unloaded 1
 set clock_tree_built 1
