@@ -66,6 +66,14 @@ ECO_SETUP_MARGIN ?= 0.05
 ECO_DESIGN_MARGIN ?= 10
 ECO_SETUP_BUFFERS ?= 0
 ECO_HOLD_MARGIN ?= 0.05
+# late clock gates fed earlier when their registers come more than ECO_GATE_SKEW ns after the mean,
+# aiming at ECO_GATE_AIM after it (flow/clock_gates.tcl); empty for none
+ECO_GATE_SKEW ?=
+ECO_GATE_AIM ?= 0.1
+# with ECO_SETUP_BUFFERS: the moves of setup repair (empty: OpenROAD's), and the longest chain of
+# rebuffer cells that stands (empty: any)
+ECO_SETUP_SEQUENCE ?=
+ECO_CHAIN_MAX ?=
 eco_stage = rm -rf $(3) build/so/$(4)_$(ECO_VARIANT)_in && mkdir -p $(3) && \
   signoff run signoff/$(4).toml --only parasitics -D stage=$(ECO_SOURCE) $(5) -j 2 --out build/so/$(4)_$(ECO_VARIANT)_in && \
   cp build/so/$(4)_$(ECO_VARIANT)_in/parasitics/slow_1p08V_125C.spef $(3)/6_0_eco_in.slow.spef && \
@@ -73,7 +81,8 @@ eco_stage = rm -rf $(3) build/so/$(4)_$(ECO_VARIANT)_in && mkdir -p $(3) && \
   cp $(2)/6_final.odb $(3)/6_0_eco_in.odb && cp $(2)/6_final.sdc $(3)/6_0_eco_in.sdc && \
   cp $(2)/6_final.sdc $(3)/6_1_fill.sdc && cp $(2)/6_final.sdc $(3)/6_final.sdc && \
   $(1) FLOW_VARIANT=$(ECO_VARIANT) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_DESIGN_MARGIN=$(ECO_DESIGN_MARGIN) ECO_SETUP_BUFFERS=$(ECO_SETUP_BUFFERS) \
-  ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) && \
+  ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_GATE_SKEW=$(ECO_GATE_SKEW) ECO_GATE_AIM=$(ECO_GATE_AIM) \
+  ECO_SETUP_SEQUENCE=$(ECO_SETUP_SEQUENCE) ECO_CHAIN_MAX=$(ECO_CHAIN_MAX) && \
   $(1) FLOW_VARIANT=$(ECO_VARIANT) do-6_report do-gds
 ECO_VARIANT ?= eco
 # the flow variant that the ECO stage starts from: the routed database, or an earlier ECO's
@@ -88,8 +97,11 @@ EQ_ECO = build/flow/camogli_eq/results/ihp-sg13g2/camogli_eq/$(ECO_VARIANT)
 # sign-off then found a removal check at -0.004 ns (trial of release 1.1). make signoff runs the
 # partition's stage twice as well, since the first round's new nets are timed on estimates: after one
 # round a removal check read -0.040 ns and a fanout buffer on test_mode 2.60 ns of slew (run 33).
+# Its clock gates are checked on sign-off's extraction: a group over 0.3 ns after the mean is fed
+# earlier (sign-off's port skew limit is 0.5 ns; read_data was 0.523 ns late in run 35).
 .PHONY: cmb-eco eq-eco
 cmb-eco: ECO_HOLD_MARGIN = 0.1
+cmb-eco: ECO_GATE_SKEW = 0.3
 cmb-eco:
 	$(call eco_stage,$(CMB_FLOW),build/flow/camogli_cmb/results/ihp-sg13g2/camogli_cmb/$(ECO_SOURCE),$(CMB_ECO),camogli_cmb)
 
@@ -97,10 +109,16 @@ cmb-eco:
 # came out about 70 ps kinder than sign-off's on the same routed database (run 21), and sizing alone
 # left it 0.13 ns short (run 23). make signoff runs the top's stage twice, the second round on
 # sign-off's extraction of the first (ECO_SOURCE).
+# Rebuffering strung 44 buffers in a row on a trellis side path in run 34 (-1.353 ns at sign-off,
+# -0.074 ns in the stage's view), so chains of more than 3 rebuffer cells are taken out again and
+# sizing repairs after them: on run 34's routed top that round read -0.082 ns at sign-off, where
+# the flow's move sequence without rebuffering read -0.331 ns (run 36).
 EQ_ECO_SETUP_MARGIN ?= 0.15
 EQ_ECO_SETUP_BUFFERS ?= 1
+EQ_ECO_CHAIN_MAX ?= 3
 eq-eco: ECO_SETUP_MARGIN = $(EQ_ECO_SETUP_MARGIN)
 eq-eco: ECO_SETUP_BUFFERS = $(EQ_ECO_SETUP_BUFFERS)
+eq-eco: ECO_CHAIN_MAX = $(EQ_ECO_CHAIN_MAX)
 eq-eco:
 	$(call eco_stage,$(EQ_FLOW),build/flow/camogli_eq/results/ihp-sg13g2/camogli_eq/$(ECO_SOURCE),$(EQ_ECO),camogli_eq,-D cmb_views=$(CMB_VIEW_VARIANT))
 

@@ -160,30 +160,8 @@ if {[llength $::block_clock_pins]} {
   set block_latency [string trim [read [open $::env(CAMOGLI_BLOCK_LATENCY)]]]
 }
 # Registers behind a channel tap. A clock gate on a tap counts by the registers of its own tree,
-# which the gate and that tree clock later than the gate's pin (a trial of release 1.1 had the pocket's
-# gates counted at their pins, and their registers ended 0.75 ns after the mean).
-proc gated_registers {gate} {
-  set pins {}
-  set nets [list [[$gate findITerm GCLK] getNet]]
-  while {[llength $nets]} {
-    set nets [lassign $nets net]
-    foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal]} {
-        continue
-      }
-      set load [$iterm getInst]
-      if {[regexp {^sg13g2_(buf|dlygate)} [[$load getMaster] getName]]} {
-        # the tree builder's dummy loads drive nothing
-        if {[[$load findITerm X] getNet] ne "NULL"} {
-          lappend nets [[$load findITerm X] getNet]
-        }
-      } elseif {[[$iterm getMTerm] getName] eq "CLK" || [[$load getMaster] isBlock]} {
-        lappend pins "[$load getName]/[[$iterm getMTerm] getName]"
-      }
-    }
-  }
-  return $pins
-}
+# which the gate and that tree clock later than the gate's pin (flow/clock_gates.tcl).
+source $::env(CAMOGLI_FLOW)clock_gates.tcl
 set tap_registers {}
 dict for {tap pins} $::channel_taps {
   dict set tap_registers $tap {}
@@ -278,16 +256,7 @@ foreach gate [$block getInsts] {
   [$gate findITerm CLK] disconnect
   [$gate findITerm CLK] connect $feed
   place_beside $buffer [$gate getBBox]
-  set removed 0
-  while {[llength [$old getITerms]] == 1 && ![llength [$old getBTerms]]
-         && [regexp {^(delaybuf_|clkbuf_)} [[[lindex [$old getITerms] 0] getInst] getName]]} {
-    set driver [[lindex [$old getITerms] 0] getInst]
-    set next [[$driver findITerm A] getNet]
-    odb::dbInst_destroy $driver
-    odb::dbNet_destroy $old
-    incr removed
-    set old $next
-  }
+  set removed [remove_dead_branch $old]
   utl::report [format "Clock gate %s: registers %.3f ns late, fed %.3f ns earlier, %d buffers of its branch removed" \
     [$gate getName] $late [expr {$late - $best_late}] $removed]
   estimate_parasitics -placement

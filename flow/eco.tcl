@@ -41,11 +41,68 @@ proc snapshot {} {
   return [list $places $joins]
 }
 
+# Chains of more than most rebuffer cells in a row, each driving only the next, are removed and
+# setup is repaired again by sizing: setup repair can string dozens of them on a side path (run 34).
+proc remove_rebuffer_chains {most} {
+  set block [ord::get_db_block]
+  set chains {}
+  foreach inst [$block getInsts] {
+    if {![string match rebuffer* [file tail [$inst getName]]]} {
+      continue
+    }
+    # a chain starts where the input's driver is no rebuffer cell
+    set driver ""
+    foreach iterm [[[$inst findITerm A] getNet] getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [[$iterm getInst] getName]
+      }
+    }
+    if {[string match rebuffer* [file tail $driver]]} {
+      continue
+    }
+    set chain [list [$inst getName]]
+    set cell $inst
+    while {1} {
+      set loads [lsearch -all -inline -not [lmap iterm [[[$cell findITerm X] getNet] getITerms] {
+        expr {[$iterm isInputSignal] ? [$iterm getInst] : ""}}] ""]
+      if {[llength $loads] != 1 || ![string match rebuffer* [file tail [[lindex $loads 0] getName]]]} {
+        break
+      }
+      set cell [lindex $loads 0]
+      lappend chain [$cell getName]
+    }
+    if {[llength $chain] > $most} {
+      lappend chains $chain
+    }
+  }
+  set names [concat {*}$chains]
+  utl::report "ECO: [llength $chains] chains of more than $most rebuffer cells, [llength $names] cells removed"
+  if {[llength $names]} {
+    # remove_buffers with no cell would take every buffer, the clock tree's too
+    if {[llength [get_cells $names]] != [llength $names]} {
+      utl::error FLW 9212 "ECO: the rebuffer chains' cells are not all found"
+    }
+    remove_buffers {*}$names
+    eco_figures "after removing rebuffer chains"
+    repair_timing -setup -verbose -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 \
+      -skip_buffering -skip_gate_cloning -skip_buffer_removal
+  }
+}
+
 eco_figures "before"
 remove_fillers
 lassign [snapshot] places_before joins_before
 
 global_route -start_incremental
+# Clock gates whose registers come late on sign-off's extraction are fed from earlier on their branch
+# (flow/clock_gates.tcl). The tree step judges them on placement estimates and saw about half of the
+# partition's read_data lateness (0.523 ns after the mean at sign-off, run 35).
+if {[env_var_exists_and_non_empty ECO_GATE_SKEW]} {
+  source /opt/signoff/sdc.tcl
+  source $::env(CAMOGLI_FLOW)clock_gates.tcl
+  refeed_late_gates clk slow $::env(ECO_GATE_SKEW) $::env(ECO_GATE_AIM)
+  eco_figures "after feeding late clock gates"
+}
 # The margins allow for the routes of new nets, which are estimated on straight lines here
 # A second round takes the nets that the first one made
 repair_design -verbose -slew_margin $::env(ECO_DESIGN_MARGIN) -cap_margin $::env(ECO_DESIGN_MARGIN)
@@ -62,8 +119,16 @@ for {set round 0} {$round < 3 && [sta::max_capacitance_violation_count] > 0} {in
     if {![regexp {^(\S+)/\S+\s.*\(VIOLATED\)} $line -> name]} {
       continue
     }
+    # the database keeps the brackets of a flattened name escaped, the report not
     set inst [$block findInst [string map {\\ {}} $name]]
-    if {$inst eq "NULL" || ![regexp {^(.*)_(\d+)$} [[$inst getMaster] getName] -> base drive]} {
+    if {$inst eq "NULL"} {
+      set inst [$block findInst [string map {[ \\[ ] \\]} [string map {\\ {}} $name]]]
+    }
+    if {$inst eq "NULL"} {
+      utl::warn FLW 9211 "ECO: no instance $name for a capacitance violation"
+      continue
+    }
+    if {![regexp {^(.*)_(\d+)$} [[$inst getMaster] getName] -> base drive]} {
       continue
     }
     foreach larger {2 4 8 16} {
@@ -83,8 +148,18 @@ set_case_analysis 0 [get_ports {test_mode scan_en}]
 eco_figures "with the test ports at 0"
 # Setup by sizing and pin swaps only, unless ECO_SETUP_BUFFERS is 1: a new or merged net is timed on
 # a straight-line estimate, and the detailed router may take it round the SRAM columns (run 11)
+# With buffers, ECO_SETUP_SEQUENCE may name the moves. At the top the default ones strung 44 rebuffer
+# cells on a trellis side path, timed at -0.074 ns here and -1.353 ns at sign-off, and the next
+# round's buffer removal crashed on that chain (run 34); ECO_CHAIN_MAX then removes such chains.
 if {[env_var_equals ECO_SETUP_BUFFERS 1]} {
-  repair_timing -setup -verbose -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100
+  set sequence {}
+  if {[env_var_exists_and_non_empty ECO_SETUP_SEQUENCE]} {
+    set sequence [list -sequence $::env(ECO_SETUP_SEQUENCE)]
+  }
+  repair_timing -setup -verbose -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 {*}$sequence
+  if {[env_var_exists_and_non_empty ECO_CHAIN_MAX]} {
+    remove_rebuffer_chains $::env(ECO_CHAIN_MAX)
+  }
 } else {
   repair_timing -setup -verbose -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 \
     -skip_buffering -skip_gate_cloning -skip_buffer_removal
