@@ -492,8 +492,8 @@ and none were needed in run 08.
 Release 1.1 adds clock gates at both levels (*Camogli-EQ plan*, section Clock gating). The
 tree builder treats each gate's output as a clock net of its own, builds a tree for it
 from the gate, which the placer puts among its registers, and then balances the latency
-of the gated trees against the ungated registers with delay buffers. Three steps of our
-own follow it. A node of a small gated tree can be left driving 16 buffers, because the
+of the gated trees against the ungated registers with delay buffers. Steps of the
+project's own follow it. A node of a small gated tree can be left driving 16 buffers, because the
 builder drops the buffers of short branches, so ``flow/cts.tcl`` splits every clock net
 over the library's fanout limit of 8 behind buffers of its driver's kind (the partition's
 operand gate and the top's status counters). In the partition a gate inside the pocket
@@ -501,7 +501,18 @@ above the context store joins the clock's channel tap like a register and keeps 
 registers, while a gate outside the pocket gives its registers inside it a tap of their
 own at the channel's west end (``context_near``). The taps' balance counts a gate on a tap
 by the registers behind it, and a tap late by up to twice the tolerance stands, since
-nothing ahead of a tap can be made faster. ``make gate-report`` gives, per level, clock
+nothing ahead of a tap can be made faster. The builder balances a gate's clock pin like a
+register's, so the gate's own delay and its tree come on top, and a gate behind the
+builder's delay buffers clocks its registers late (``read_data`` and the bank near stages
+0.586 ns after the mean in run 34). The clock script therefore feeds a gate whose registers
+come more than 0.15 ns after the mean from the point of its branch that brings them
+nearest it, through a buffer of its own, and removes what is left of the branch. On the
+placement's estimates it sees about half of the lateness that sign-off finds (run 35), so
+the ECO stage repeats the step on sign-off's extraction (``flow/clock_gates.tcl``): a gated
+group whose latest register comes more than 0.3 ns after the mean of all ``clk`` registers
+is fed from the point that brings its latest register nearest 0.1 ns after the mean. On
+run 35's partition it moved the context read and ``read_data`` gates, and sign-off's port
+skew fell from 0.523 to 0.460 ns (run 36). ``make gate-report`` gives, per level, clock
 and corner, the arrival at each gate's registers and at the ungated ones, their skew and
 each gate's enable slack on the final layout.
 

@@ -1,7 +1,7 @@
 Power windows of release 1.0 (run 27's final netlists)
 ======================================================
 
-Release 1.1 adds clock gating, so we measured release 1.0 at three points first: the peak
+Release 1.1 adds clock gating, so release 1.0 was measured at three points first: the peak
 workload, the specification's rate of one burst per 2,885 cycles, and standby with VDD_CMB
 off. The peak comes from sign-off's ``power`` check of run 27. The other two come from the
 new ``make power-windows``, run on run 27's build folder at commit 817a1f8:

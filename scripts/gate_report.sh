@@ -3,7 +3,7 @@
 set -u
 cd "$(dirname "$0")/.."
 
-# GATE_BUILD reads another build's layouts (release 1.0's, for one); the reports stay in ours
+# GATE_BUILD reads another build's layouts (release 1.0's, for one); the reports stay in this one
 GATE_LEVELS=${GATE_LEVELS:-camogli_eq camogli_cmb}
 GATE_CORNERS=${GATE_CORNERS:-slow fast}
 OUT=build/gates

@@ -21,7 +21,7 @@ set corner_name [flat_corner_name $corner]
 set build [setting GATE_BUILD build]
 # Sign-off exports the final netlist from eco/6_final.odb with the antenna diodes, which the flow's
 # eco/6_final.v leaves out. The SPEF names them, and sta drops the parasitics of every net whose
-# diode it cannot find (clk_early in the partition reads 47 ps early at slow), so we take sign-off's.
+# diode it cannot find (clk_early in the partition reads 47 ps early at slow), so sign-off's is taken.
 set netlist [setting NETLIST $build/signoff/$level/layout/final.v]
 set spef [setting SPEF $build/signoff/$level/parasitics/$corner_name.spef]
 set sdc [setting SDC constraints/$level.func.sdc]

@@ -135,8 +135,8 @@ below (not a whole sign-off run). The survivors are the ones listed above.
 The sign-off mutant group on release 1.1's RTL left five survivors at each level. Four of
 them are release 1.0's survivors listed above, namely the open clamp on `g_clamp[9]`, the
 lost reset of `u_scheduler.hit_q`, the write of `entry[2]` stuck on and `op[0]` in
-`op == OP_LAST`. We made each of the other six again by hand in a copy of the RTL and ran
-the whole list, and every run passed. `scripts/compare_releases.sh` found every port the
+`op == OP_LAST`. Each of the other six was made again by hand in a copy of the RTL and
+the whole list ran, and every run passed. `scripts/compare_releases.sh` found every port the
 same as with release 1.0's RTL at every edge of all 12 runs, for each of the six.
 
 Top level:
@@ -150,8 +150,8 @@ Top level:
 - Bit 5 of `u_scheduler.dropped` stuck at 0 (control). The bit needs 32 dropped bursts after
   a reset, one for each combining command that an abrupt off cuts. Only `power` cuts any,
   two of them, and it reads `DROPPED` as 2, so no run gets near 32. A bench that counts this
-  bit has to cut 32 commands, and ours has none. We list it as a gap of the runs, not as an
-  equivalent mutant.
+  bit has to cut 32 commands, and the project's has none. It is listed as a gap of the runs,
+  not as an equivalent mutant.
 - `sum_valid` inverted in the enable of lane 2's clock gate in `u_mac` (control). The lane's
   clock then stops on the second edge past its last issue and runs instead after every cycle
   in which nothing is issued or held in the operand and sum stages. Each of those edges sees
