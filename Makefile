@@ -74,6 +74,8 @@ ECO_GATE_AIM ?= 0.1
 # rebuffer cells that stands (empty: any)
 ECO_SETUP_SEQUENCE ?=
 ECO_CHAIN_MAX ?=
+# 1: flip-flops still short of the setup margin get a later clock where their own paths allow it
+ECO_USEFUL_SKEW ?= 0
 eco_stage = rm -rf $(3) build/so/$(4)_$(ECO_VARIANT)_in && mkdir -p $(3) && \
   signoff run signoff/$(4).toml --only parasitics -D stage=$(ECO_SOURCE) $(5) -j 2 --out build/so/$(4)_$(ECO_VARIANT)_in && \
   cp build/so/$(4)_$(ECO_VARIANT)_in/parasitics/slow_1p08V_125C.spef $(3)/6_0_eco_in.slow.spef && \
@@ -82,7 +84,7 @@ eco_stage = rm -rf $(3) build/so/$(4)_$(ECO_VARIANT)_in && mkdir -p $(3) && \
   cp $(2)/6_final.sdc $(3)/6_1_fill.sdc && cp $(2)/6_final.sdc $(3)/6_final.sdc && \
   $(1) FLOW_VARIANT=$(ECO_VARIANT) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_DESIGN_MARGIN=$(ECO_DESIGN_MARGIN) ECO_SETUP_BUFFERS=$(ECO_SETUP_BUFFERS) \
   ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_GATE_SKEW=$(ECO_GATE_SKEW) ECO_GATE_AIM=$(ECO_GATE_AIM) \
-  ECO_SETUP_SEQUENCE=$(ECO_SETUP_SEQUENCE) ECO_CHAIN_MAX=$(ECO_CHAIN_MAX) && \
+  ECO_SETUP_SEQUENCE=$(ECO_SETUP_SEQUENCE) ECO_CHAIN_MAX=$(ECO_CHAIN_MAX) ECO_USEFUL_SKEW=$(ECO_USEFUL_SKEW) && \
   $(1) FLOW_VARIANT=$(ECO_VARIANT) do-6_report do-gds
 ECO_VARIANT ?= eco
 # the flow variant that the ECO stage starts from: the routed database, or an earlier ECO's
@@ -116,6 +118,11 @@ cmb-eco:
 EQ_ECO_SETUP_MARGIN ?= 0.15
 EQ_ECO_SETUP_BUFFERS ?= 1
 EQ_ECO_CHAIN_MAX ?= 3
+# The trellis's worst endpoints then still missed at sign-off (-0.114 ns after a second round whose
+# view read +0.142 ns, run 36), on the high bits of path metrics whose own paths keep 2.9 ns: those
+# flip-flops take a later clock (ECO_USEFUL_SKEW).
+EQ_ECO_USEFUL_SKEW ?= 1
+eq-eco: ECO_USEFUL_SKEW = $(EQ_ECO_USEFUL_SKEW)
 eq-eco: ECO_SETUP_MARGIN = $(EQ_ECO_SETUP_MARGIN)
 eq-eco: ECO_SETUP_BUFFERS = $(EQ_ECO_SETUP_BUFFERS)
 eq-eco: ECO_CHAIN_MAX = $(EQ_ECO_CHAIN_MAX)

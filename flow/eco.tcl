@@ -89,6 +89,62 @@ proc remove_rebuffer_chains {most} {
   }
 }
 
+# Useful skew: a flip-flop whose D still misses the setup margin gets its clock later through up to
+# four sg13g2_buf_1 ahead of its clock pin, one at a time, while the paths that it launches keep the
+# margin and its D keeps the hold margin, each with 0.15 ns to spare for the next buffer. At the top
+# the worst trellis endpoints are the high bits of path metrics, whose own paths end after the few
+# last bits of the compare (run 36: -0.114 ns at g_butterfly[6].old0[29], whose Q paths had 2.9 ns).
+proc skew_late_endpoints {margin hold_margin} {
+  set block [ord::get_db_block]
+  sta::redirect_string_begin
+  report_checks -path_delay max -group_path_count 1000 -endpoint_path_count 1 -slack_max $margin -format end
+  set text [sta::redirect_string_end]
+  set buffers 0
+  set registers 0
+  foreach line [split $text \n] {
+    if {![regexp {^(\S+)/D\s+\(\S+\)\s+-?[0-9.]+\s+-?[0-9.]+\s+-?[0-9.]+} $line -> name]} {
+      continue
+    }
+    set escaped [string map {[ \\[ ] \\]} $name]
+    set inst [$block findInst $escaped]
+    if {$inst eq "NULL"} {
+      set inst [$block findInst $name]
+    }
+    if {$inst eq "NULL" || [$inst findITerm CLK] eq "NULL" || [$inst findITerm Q] eq "NULL"} {
+      continue
+    }
+    set clock_pin [$inst findITerm CLK]
+    set before [get_property [get_pins $escaped/D] slack_max]
+    set plain [regsub -all {[^A-Za-z0-9_]+} [$inst getName] _]
+    set added 0
+    for {set k 0} {$k < 4} {incr k} {
+      set setup [get_property [get_pins $escaped/D] slack_max]
+      set hold [get_property [get_pins $escaped/D] slack_min]
+      set launch [get_property [get_pins $escaped/Q] slack_max]
+      if {$setup >= $margin || $launch < $margin + 0.15 || $hold < $hold_margin + 0.15} {
+        break
+      }
+      set net [odb::dbNet_create $block "${plain}_skew_$k"]
+      $net setSigType CLOCK
+      set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_1] "${plain}_skew_$k"]
+      [$buffer findITerm A] connect [$clock_pin getNet]
+      $clock_pin disconnect
+      $clock_pin connect $net
+      [$buffer findITerm X] connect $net
+      $buffer setLocation [[$inst getBBox] xMin] [[$inst getBBox] yMin]
+      $buffer setPlacementStatus PLACED
+      incr added
+    }
+    if {$added} {
+      incr registers
+      incr buffers $added
+      utl::report [format "ECO: %s clocked later through %d buffers, setup %.3f ns before, %.3f ns after" \
+        $name $added $before [get_property [get_pins $escaped/D] slack_max]]
+    }
+  }
+  utl::report "ECO: useful skew at $registers registers, $buffers buffers"
+}
+
 eco_figures "before"
 remove_fillers
 lassign [snapshot] places_before joins_before
@@ -165,6 +221,10 @@ if {[env_var_equals ECO_SETUP_BUFFERS 1]} {
     -skip_buffering -skip_gate_cloning -skip_buffer_removal
 }
 eco_figures "after setup repair"
+if {[env_var_equals ECO_USEFUL_SKEW 1]} {
+  skew_late_endpoints $::env(ECO_SETUP_MARGIN) $::env(ECO_HOLD_MARGIN)
+  eco_figures "after useful skew"
+}
 unset_case_analysis [get_ports {test_mode scan_en}]
 repair_timing -hold -verbose -hold_margin $::env(ECO_HOLD_MARGIN)
 eco_figures "after hold repair"
