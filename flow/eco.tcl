@@ -89,7 +89,7 @@ proc remove_rebuffer_chains {most} {
   }
 }
 
-# Useful skew: a flip-flop whose D still misses the setup margin gets its clock later through up to
+# Useful skew: a flip-flop whose D misses the setup margin gets its clock later through up to
 # four sg13g2_buf_1 ahead of its clock pin, one at a time, while the paths that it launches keep the
 # margin and its D keeps the hold margin, each with 0.15 ns to spare for the next buffer. At the top
 # the worst trellis endpoints are the high bits of path metrics, whose own paths end after the few
@@ -202,6 +202,13 @@ eco_figures "after sizing capacitance violators"
 # repair stopped there with the trellis 18 ps short (run 21). Shift runs at 40 ns.
 set_case_analysis 0 [get_ports {test_mode scan_en}]
 eco_figures "with the test ports at 0"
+# Useful skew comes first, while every net still has sign-off's parasitics: after repair, the
+# changed nets are timed on estimates, which read the trellis 0.26 ns kinder than sign-off, and the
+# step then found one flip-flop short of the margin (run 36)
+if {[env_var_equals ECO_USEFUL_SKEW 1]} {
+  skew_late_endpoints $::env(ECO_SETUP_MARGIN) $::env(ECO_HOLD_MARGIN)
+  eco_figures "after useful skew"
+}
 # Setup by sizing and pin swaps only, unless ECO_SETUP_BUFFERS is 1: a new or merged net is timed on
 # a straight-line estimate, and the detailed router may take it round the SRAM columns (run 11)
 # With buffers, ECO_SETUP_SEQUENCE may name the moves. At the top the default ones strung 44 rebuffer
@@ -221,10 +228,6 @@ if {[env_var_equals ECO_SETUP_BUFFERS 1]} {
     -skip_buffering -skip_gate_cloning -skip_buffer_removal
 }
 eco_figures "after setup repair"
-if {[env_var_equals ECO_USEFUL_SKEW 1]} {
-  skew_late_endpoints $::env(ECO_SETUP_MARGIN) $::env(ECO_HOLD_MARGIN)
-  eco_figures "after useful skew"
-}
 unset_case_analysis [get_ports {test_mode scan_en}]
 repair_timing -hold -verbose -hold_margin $::env(ECO_HOLD_MARGIN)
 eco_figures "after hold repair"
