@@ -314,3 +314,12 @@ global routing's total, DRC the detailed router's count, area the standard cell 
      - 0
      - 0
      - 346,124
+   * - `36 <36_eco_trials.rst>`_ ECO stage trials on runs 34 and 35's routed databases
+     - 2026-12-26
+     - partition through both ECO rounds with late gates fed earlier; top ECO rounds with rebuffer chains removed and with useful skew; sign-off's slack, clocks and electrical groups
+     - +0.108 partition; top -0.082, -0.114 (rebuffer chains out), -0.037, +0.163 (useful skew) (sign-off)
+     - 
+     - 0.101 partition, 0.051 top (sign-off)
+     - 
+     - 0
+     - 
