@@ -581,12 +581,23 @@ these steps:
    and saw 0.7 ns less of run 09's miss.
 2. Placement is named as the source of estimates, so that the nets that the repairs make
    are estimated from placement while every other net keeps its extracted parasitics.
-3. ``repair_design`` runs twice with a 10% margin. Setup is repaired by sizing and pin
-   swaps only (``ECO_SETUP_BUFFERS=1`` allows buffers too), and hold with the flow's margin.
-4. Only new and resized cells are legalized, with every other cell locked. The wires of
+3. In the partition, a gated group whose latest register comes more than 0.3 ns after
+   the mean of all ``clk`` registers is fed from earlier on its branch (section Clock
+   tree above).
+4. ``repair_design`` runs twice with a 10% margin, and a driver still over its
+   capacitance limit takes the next drive of its cell.
+5. At the top, with the test ports held at 0, a flip-flop whose D misses the setup margin
+   takes its clock through up to four ``sg13g2_buf_1`` ahead of its clock pin, one at a
+   time, while the paths it launches keep the margin and its D keeps the hold margin, each
+   with 0.15 ns to spare (useful skew). This runs before setup repair, while every net
+   still has sign-off's parasitics.
+6. Setup is repaired by sizing and pin swaps only (``ECO_SETUP_BUFFERS=1`` allows buffers
+   too; at the top, chains of more than three rebuffer cells are then taken out and sizing
+   repairs again), and hold with the level's margin.
+7. Only new and resized cells are legalized, with every other cell locked. The wires of
    every net whose pins changed or whose cells moved are taken up, and global and detailed
    routing run again incrementally, with antenna repair, then fill.
-5. The flow's own final report and GDS steps run on the result.
+8. The flow's own final report and GDS steps run on the result.
 
 The partition's views for the top are written from the ECO stage's database, and sign-off
 reads both levels' ECO databases.
@@ -600,6 +611,15 @@ stage runs twice with buffers allowed and a 0.15 ns margin: from -0.195 ns (with
 ports held at 0) to +0.020 ns in its own view, then on sign-off's extraction of that round
 from -0.006 to +0.136 ns, and sign-off reads +0.088 ns setup and +0.052 ns hold (runs 23,
 25 and 27).
+
+Release 1.1's top started its ECO stage from -0.322 ns (run 34). Rebuffering then strung 44
+buffers in a row on a trellis side path, which sign-off read at -1.353 ns, and OpenROAD's
+buffer removal crashed on that chain in the second round. With such chains taken out the
+rounds read -0.082 and -0.114 ns at sign-off, while their own view read +0.008 and +0.142
+ns: each repair's new and resized nets are timed on estimates until they are routed. The
+paths that still missed end at the high bits of trellis path metrics, whose own paths had
+2.7 to 2.9 ns to spare, and the useful skew step closed them (+0.163 ns at sign-off, as in
+its view, with 13 buffers at 6 flip-flops; run 36).
 
 Port budgets
 ------------
