@@ -82,4 +82,5 @@ foreach inst [macro_instances RM_IHPSG13_*] {
 }
 utl::info FLW 1 "SRAM pin buffers: $inputs inputs, $outputs outputs"
 
+source $::env(CAMOGLI_FLOW)/cmb_clock_gate.tcl
 source $::env(CAMOGLI_FLOW)/place.tcl
