@@ -35,12 +35,15 @@ xprop:
 seq-sim:
 	NETLIST=final sh scripts/seq_sim.sh
 
-# the sequencing simulation must fail with the clamp of one partition output held open
+# the sequencing simulation must fail with the clamp of one partition output held open. Release 1.0's
+# case held rd_data[7]'s clamp open, which the link's returned_data took in every cycle; from release
+# 1.1 that register is gated and loads nothing while the partition is off, so that case passes (run
+# 37), and the case holds rd_valid's clamp open, which the link's ungated input register takes.
 seq-sim-bad:
 	mkdir -p build/verif
-	! PATCH=tests/cases/clamp_open.sed NETLIST=final sh scripts/seq_sim.sh > build/verif/seq_bad.log 2>&1
+	! PATCH=tests/cases/clamp_open_valid.sed NETLIST=final sh scripts/seq_sim.sh > build/verif/seq_bad.log 2>&1
 	cat build/verif/seq_bad.log
-	grep -q "unknown: u_link/returned_data\[7\]" build/verif/seq_bad.log
+	grep -q "unknown: u_link/returned\$$_DFF_PN0_" build/verif/seq_bad.log
 
 flat-timing:
 	sh scripts/flat_timing.sh
