@@ -33,7 +33,7 @@ POWER_BAD = build/power_bad
 power-windows-bad:
 	rm -rf $(POWER_BAD) && mkdir -p $(POWER_BAD)/cut $(POWER_BAD)/open
 	for file in $(POWER_OUT)/*.tsv $(POWER_OUT)/*.log $(POWER_OUT)/*.figures; do \
-	  ln -s $(abspath $$file) $(POWER_BAD)/cut/ && ln -s $(abspath $$file) $(POWER_BAD)/open/ || exit 1; done
+	  ln -s "$$(readlink -f $$file)" $(POWER_BAD)/cut/ && ln -s "$$(readlink -f $$file)" $(POWER_BAD)/open/ || exit 1; done
 	rm $(POWER_BAD)/cut/rate.camogli_eq.tsv $(POWER_BAD)/open/rate.figures
 	head -n 1000 $(POWER_OUT)/rate.camogli_eq.tsv > $(POWER_BAD)/cut/rate.camogli_eq.tsv
 	grep -v window_end_ns $(POWER_OUT)/rate.figures > $(POWER_BAD)/open/rate.figures
