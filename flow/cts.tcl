@@ -278,13 +278,16 @@ for {set round 0} {1} {incr round} {
   if {$lead < $::sram_clock_lead} {
     set action [list roots clk [expr {$::sram_clock_lead - $lead}]]
   }
+  # The block's registers count from its own clock pin, past the clock gate ahead of it: from the
+  # gate's pin, the gate and its wire were left out, 1.36 ns of them in run 37
   foreach entry $::block_clock_pins {
     lassign $entry inst iterm
-    set pin_arrival [clock_arrival [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]]
+    set pin_arrival [clock_arrival [get_pins "[$inst getName]/clk"]]
     set arrival [expr {$pin_arrival + $block_latency}]
     set miss [expr {[dict get $means clk] - $arrival}]
-    utl::report [format "Block %s: clock %.3f ns at %s, its registers %.3f ns, the top's clk registers %.3f ns" \
-      [$inst getName] $pin_arrival [[$iterm getInst] getName] $arrival [dict get $means clk]]
+    utl::report [format "Block %s: clock %.3f ns at its pin, %.3f ns at %s, its registers %.3f ns, the top's clk registers %.3f ns" \
+      [$inst getName] $pin_arrival [clock_arrival [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]] \
+      [[$iterm getInst] getName] $arrival [dict get $means clk]]
     if {$action eq "" && $miss < -$::tolerance} {
       set action [list roots clk [expr {-$miss}]]
     } elseif {$action eq "" && $miss > $::tolerance} {
