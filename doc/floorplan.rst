@@ -174,9 +174,16 @@ The burst buffers stand on the north edge, R0 with their pins facing south, at x
 903.52 um, which leaves a gap from 696.48 to 903.52 um for the ``s_axis_*`` pins with
 ingress and staging below them. The traceback SRAM is on the south edge at x 1,000 um,
 MX with its pins facing north, with the trellis beside it. The partition is placed at
-x 1,953.6 um. The clamps and the partition's clock gate are placed by the placer next to
-the partition's pins, since every clamp's only load is a link register and its only
-driver a partition pin. The keep-out rules are those of the partition.
+x 1,953.6 um. The clamps are placed by the placer next to the partition's pins, since
+every clamp's only load is a link register and its only driver a partition pin. The
+partition's clock gate has its enable's register for its other net, and the placer put it
+next to the partition in release 1.0 (x 1,872 um) but 1.7 mm west of it in release 1.1
+(run 37), where its output reached the partition's clock pin 1.36 ns after its clock pin,
+past a chain of wire buffers at 0.70 ns of slew. After global placement
+``flow/cmb_clock_gate.tcl`` therefore moves it beside the partition's clock pin, just
+outside the keep-out, for detailed placement to legalize, and the clock script counts the
+partition's registers from the partition's own pin (run 39). The keep-out rules are
+those of the partition.
 
 The top reads the partition through its abstract: a LEF, and one Liberty view for each of
 the slow, typical and fast corners, each written in a session of its own
@@ -519,7 +526,10 @@ each gate's enable slack on the final layout.
 At the top, the partition's registers sit behind its own tree, whose mean insertion delay
 the abstract writes out with its views (2.92 ns at the slow corner in run 09's views). The
 partition's clock gate therefore joins the early tree as well, and the top's clk registers
-are delayed until they meet the partition's registers within 0.15 ns. The aclk registers
+are delayed until they meet the partition's registers within 0.15 ns. The partition's
+registers are counted from the partition's own clock pin; up to release 1.1's run 37 they
+were counted from the gate's clock pin, which left out the gate and its wire (1.36 ns in
+run 37, where the gate stood 1.7 mm away; section Top level). The aclk registers
 are then delayed to meet the clk registers, since the SDC allows only 100 ps between the
 two at the ports. An SRAM that ends up more than a delay cell ahead of its registers is
 delayed too, so that its input paths don't lose more than they must. On run 09's views
@@ -583,7 +593,7 @@ these steps:
    are estimated from placement while every other net keeps its extracted parasitics.
 3. In the partition, a gated group whose latest register comes more than 0.3 ns after
    the mean of all ``clk`` registers is fed from earlier on its branch (section Clock
-   tree above).
+   trees above).
 4. ``repair_design`` runs twice with a 10% margin, and a driver still over its
    capacitance limit takes the next drive of its cell.
 5. At the top, with the test ports held at 0, a flip-flop whose D misses the setup margin
@@ -739,7 +749,10 @@ What was run
 
 The figures in this document name their runs. The layouts that are signed off are those
 of run 27, ``make signoff`` from a clean checkout of a5ce133 (run 25, and runs 22 and 23
-together, gave the same figures), and the floorplan checks above run in CI on every landing. Not run: the
+together, gave the same figures), and the floorplan checks above run in CI on every landing.
+Release 1.1's layouts are those of run 37 (``make signoff`` at 0425c0f), which pass sign-off
+at both levels and miss flat timing; the clock gate's placement after it was run to global
+routing only (run 39). Not run: the
 kit's extra DRC rule set (sign-off leaves it out of a release of over 10,000 cells); the
 clock script's SRAM lead report after run 10; the partition's Liberty views with the
 slews that the top gives its pins, which would change the top's build (see the section Top

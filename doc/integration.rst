@@ -435,6 +435,20 @@ Some things are missing from every view, whatever run wrote it:
 - the block has no power view for chip-level IR analysis, only the drops above and the
   drop maps in the run records.
 
+Release 1.1
+-----------
+
+These notes describe release 1.0 (a5ce133, run 27), the release. Release 1.1 (clock gating,
+not yet signed off) keeps every pin, supply, tap, mode and budget above. In its ``make
+signoff`` (run 37, 0425c0f) the scan chains are 956 or 957 flops on ports 0 to 6, 455 on
+port 7 and 602 or 603 on ports 8 to 11 (the enable registers that the gates add), the
+drops at the peak workload are VDD 4.57 mV (0.381%) and VSS 4.02 mV (0.335%) at the top,
+VDD_CMB 1.60 mV (0.133%) and VSS 3.65 mV (0.304%) in the partition, and the whole block
+draws 68.50 mW at the peak workload, 40.88 mW at one burst per 2,885 cycles and 12.58 mW
+with VDD_CMB off (typical corner, estimates; release 1.0: 113.25, 105.75 and 77.62 mW). Its
+views passed the model check. Its flat timing missed setup by 0.118 ns on ``m_axis_tready``
+(run 37), so its hand-off is not for integration yet.
+
 What was run
 ------------
 

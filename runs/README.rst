@@ -323,3 +323,30 @@ global routing's total, DRC the detailed router's count, area the standard cell 
      - 
      - 0
      - 
+   * - `37 <37_make_signoff.rst>`_ ``make signoff`` at 0425c0f (release 1.1)
+     - 2026-12-26
+     - both levels SIGNOFF PASS (29 and 30 groups), power 68.50 mW; FAIL: flat timing (-0.118 ns, func slow) and seq-sim-bad
+     - +0.108 partition, +0.162 top (sign-off)
+     - 0
+     - 0.101 partition, 0.050 top (sign-off)
+     - 0
+     - 0
+     - 345,327 partition, 1,059,760 top
+   * - `38 <38_release_bars.rst>`_ ``signoff run --release`` on run 37's databases
+     - 2026-12-26
+     - SIGNOFF PASS at both levels (30 and 31 groups), record matched
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - `39 <39_cmb_gate_placement.rst>`_ the top with the partition's clock gate beside the partition, to global routing
+     - 2026-12-26
+     - top from global placement to global routing on run 37's floorplan and partition views
+     - -0.652 (global route, test ports at 0)
+     - -3.787
+     - 0.050
+     - 0
+     - 
+     - 
