@@ -16,7 +16,8 @@ Release 1.0 is commit a5ce133 (tag v1.0), and it stays the release. Run 27 is `m
 signoff` from a clean checkout of it: both levels from the RTL to GDS through their ECO
 stages, the whole sign-off run of each level, the hand-off views and every project check.
 Both levels give **SIGNOFF PASS**, every project check passes, and `signoff run --release`
-passes at both levels on run 27's databases (run 28). To rebuild release 1.0, check out
+passes at both levels on run 27's databases (run 28). `runs/signoff.csv` is run 27's, as
+`signoff run --record` wrote it. To rebuild release 1.0, check out
 a5ce133 and run `make signoff` there (about 2 h 30 min on 8 cores).
 
 | level | `signoff` verdict (run 27) | release bars (run 28) |
