@@ -513,7 +513,7 @@ as before. Two departures are made on purpose, both by the ECO stage on sign-off
 extraction: a gated group that still comes more than 0.3 ns after the clock's mean is fed
 from earlier on its branch, and at the top a flip-flop whose input misses the setup margin
 takes its clock up to four buffers later where the paths it launches have time to spare
-(useful skew on the high bits of trellis path metrics). The SRAMs keep their early clock.
+(useful skew on the high bits of trellis path metrics and deltas). The SRAMs keep their early clock.
 A gate's enable is timed for setup and hold
 at the gate's own clock pin, which the clock reaches earlier than the group's registers
 by the latency of the subtree. An enable path therefore has that much less time than a
