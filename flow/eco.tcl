@@ -116,8 +116,14 @@ proc skew_late_endpoints {margin hold_margin} {
     set clock_pin [$inst findITerm CLK]
     set before [get_property [get_pins $escaped/D] slack_max]
     set plain [regsub -all {[^A-Za-z0-9_]+} [$inst getName] _]
+    # A flip-flop that an earlier round skewed has its buffers already: the count goes on from them
+    # (run 40's second round stopped on a net name that its first round had made)
+    set first 0
+    while {$first < 4 && [$block findNet "${plain}_skew_$first"] ne "NULL"} {
+      incr first
+    }
     set added 0
-    for {set k 0} {$k < 4} {incr k} {
+    for {set k $first} {$k < 4} {incr k} {
       set setup [get_property [get_pins $escaped/D] slack_max]
       set hold [get_property [get_pins $escaped/D] slack_min]
       set launch [get_property [get_pins $escaped/Q] slack_max]
