@@ -117,9 +117,11 @@ proc skew_late_endpoints {margin hold_margin} {
     set before [get_property [get_pins $escaped/D] slack_max]
     set plain [regsub -all {[^A-Za-z0-9_]+} [$inst getName] _]
     # A flip-flop that an earlier round skewed has its buffers already: the count goes on from them
-    # (run 40's second round stopped on a net name that its first round had made)
+    # (run 40's second round stopped on a buffer name that its first round had made; the routed
+    # database names the buffers' nets with a suffix "_net")
     set first 0
-    while {$first < 4 && [$block findNet "${plain}_skew_$first"] ne "NULL"} {
+    while {$first < 4 && ([$block findInst "${plain}_skew_$first"] ne "NULL" || \
+        [$block findNet "${plain}_skew_$first"] ne "NULL")} {
       incr first
     }
     set added 0
@@ -131,8 +133,11 @@ proc skew_late_endpoints {margin hold_margin} {
         break
       }
       set net [odb::dbNet_create $block "${plain}_skew_$k"]
-      $net setSigType CLOCK
       set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_1] "${plain}_skew_$k"]
+      if {$net eq "NULL" || $buffer eq "NULL"} {
+        utl::error FLW 9212 "ECO: useful skew buffer or net ${plain}_skew_$k exists already"
+      }
+      $net setSigType CLOCK
       [$buffer findITerm A] connect [$clock_pin getNet]
       $clock_pin disconnect
       $clock_pin connect $net
