@@ -345,15 +345,16 @@ flush, flat timing and the strict antenna deck on its final databases, and the h
 views with their model check. Run 25, the same ``make signoff`` at 50f9f59, gave the same
 figures.
 
-Rows DR17 to DR34 concern release 1.1 and were covered on the design of run 37, ``make
-signoff`` from a clean checkout of 0425c0f: the cycle-by-cycle comparison with release 1.0
+Rows DR17 to DR34 concern release 1.1 and were covered on the design of run 42, ``make
+signoff`` from a clean checkout of b2c7ebc: the cycle-by-cycle comparison with release 1.0
 on all 12 runs (and its bad case failing), both levels rebuilt from the RTL to GDS through
 their ECO stages, the whole sign-off run of each level (``SIGNOFF PASS`` at both, bench,
 coverage, mutants, gate simulation and power among the groups), the power windows and the
 clock gate report on its final databases, the sequencing simulation, scan flush and the
-strict antenna deck, and the hand-off views with their model check. Flat timing failed in
-that run on one input port's budget (-0.118 ns), from the partition's clock gate placed far
-from the partition (run 37's record), so release 1.1 is not signed off yet. The enables in
+strict antenna deck, flat timing of both levels, and the hand-off views with their model
+check, all passing, and the release bars on its databases (run 43). Run 37, the same
+``make signoff`` at 0425c0f, had missed flat timing on one input port's budget (-0.118 ns),
+from the partition's clock gate placed far from the partition (run 37's record). The enables in
 scan capture (DR31) are not tested.
 
 The clock script's SRAM lead report is not quoted in the records after run 10, so DR9's

@@ -182,8 +182,8 @@ next to the partition in release 1.0 (x 1,872 um) but 1.7 mm west of it in relea
 past a chain of wire buffers at 0.70 ns of slew. After global placement
 ``flow/cmb_clock_gate.tcl`` therefore moves it beside the partition's clock pin, just
 outside the keep-out, for detailed placement to legalize, and the clock script counts the
-partition's registers from the partition's own pin (run 39). The keep-out rules are
-those of the partition.
+partition's registers from the partition's own pin (run 39; in run 42 at x 1,923.36 um).
+The keep-out rules are those of the partition.
 
 The top reads the partition through its abstract: a LEF, and one Liberty view for each of
 the slow, typical and fast corners, each written in a session of its own
@@ -629,7 +629,13 @@ rounds read -0.082 and -0.114 ns at sign-off, while their own view read +0.008 a
 ns: each repair's new and resized nets are timed on estimates until they are routed. The
 paths that still missed end at the high bits of trellis path metrics, whose own paths had
 2.7 to 2.9 ns to spare, and the useful skew step closed them (+0.163 ns at sign-off, as in
-its view, with 13 buffers at 6 flip-flops; run 36).
+its view, with 13 buffers at 6 flip-flops; run 36). In release 1.1's ``make signoff`` (run
+42) the first round started from -0.368 ns and gave 23 flip-flops a later clock (46
+buffers), and the second, from -0.033 ns on sign-off's extraction of the first, 34 more
+buffers at 16 flip-flops, 11 of them skewed in the first round already (28 flip-flops and
+80 buffers in all); sign-off read +0.129 ns. A flip-flop that the first round skewed counts its
+buffers on in the second, up to four in all; the step named a new buffer after its
+flip-flop and a count from 0, and stopped run 40 on a name that the first round had taken.
 
 Port budgets
 ------------
@@ -747,12 +753,12 @@ repair adds and, at the top, through the partition between its own scan ports.
 What was run
 ------------
 
-The figures in this document name their runs. The layouts that are signed off are those
-of run 27, ``make signoff`` from a clean checkout of a5ce133 (run 25, and runs 22 and 23
-together, gave the same figures), and the floorplan checks above run in CI on every landing.
-Release 1.1's layouts are those of run 37 (``make signoff`` at 0425c0f), which pass sign-off
-at both levels and miss flat timing; the clock gate's placement after it was run to global
-routing only (run 39). Not run: the
+The figures in this document name their runs. Release 1.0's layouts are those of run 27,
+``make signoff`` from a clean checkout of a5ce133 (run 25, and runs 22 and 23 together,
+gave the same figures), and the floorplan checks above run in CI on every landing.
+Release 1.1's layouts, which are signed off, are those of run 42, ``make signoff`` from a
+clean checkout of b2c7ebc; run 37 (0425c0f), before the partition's clock gate was placed
+beside the partition, passed sign-off at both levels and missed flat timing. Not run: the
 kit's extra DRC rule set (sign-off leaves it out of a release of over 10,000 cells); the
 clock script's SRAM lead report after run 10; the partition's Liberty views with the
 slews that the top gives its pins, which would change the top's build (see the section Top

@@ -23,7 +23,7 @@ Every signal pin is on the west, north or south edge. The east edge has none.
      - ports
      - layer
      - range allowed (um)
-     - placed in runs 15 and 27 (um)
+     - placed in runs 15, 27 and 42 (um)
    * - west
      - ``test_mode``, ``scan_en``, ``scan_in[11:0]``, ``scan_out[11:0]``
      - Metal3
@@ -207,7 +207,7 @@ the Metal1 rails, since no TopMetal1 joins the straps. The flow therefore adds M
 west of the partition (``flow/pdn_ties.tcl``). They are 4 um wide, alternate between VSS
 and VDD every 30 um of height, each centred on a Metal1 rail of its own net, and join every
 TopMetal1 strap of that net that they cross. They stop 2 um short of every macro. The
-ties are in the top from run 21 on, and the views of run 27 have them. They lie
+ties are in the top from run 21 on, and the views of runs 27 and 42 have them. They lie
 under the block's Metal5 obstruction and change nothing at its boundary.
 
 TopMetal2
@@ -215,7 +215,7 @@ TopMetal2
 
 The block uses no TopMetal2, which belongs to the chip. ``make topmetal2-check``
 (``scripts/topmetal2_check.py``) measures it on the top's GDS with the partition merged
-in. On the GDS of runs 15, 25 and 27 it found no shape on TopMetal2 or TopVia2, so the block's TopMetal2
+in. On the GDS of runs 15, 25, 27 and 42 it found no shape on TopMetal2 or TopVia2, so the block's TopMetal2
 density is 0% of its 4,781,534 um\ :sup:`2`, and no TM2.bR space. The LEF has no
 obstruction on TopMetal2, so the chip may route and fill over the whole block.
 
@@ -251,30 +251,31 @@ the taps comes on top of these figures.
      - run
    * - VDD
      - top
-     - 7.24 mV (0.603%)
+     - 4.16 mV (0.347%)
      - 0.8%
-     - run 27
+     - run 42
    * - VSS
      - top
-     - 6.98 mV (0.582%)
+     - 4.10 mV (0.342%)
      - 0.8%
-     - run 27
+     - run 42
    * - VDD_CMB
      - partition
-     - 2.12 mV (0.177%)
+     - 1.60 mV (0.133%)
      - 0.8%
-     - run 27
+     - run 42
    * - VSS
      - partition
-     - 3.93 mV (0.327%)
+     - 3.65 mV (0.304%)
      - 0.8%
-     - run 27
+     - run 42
 
 These are at the peak workload (all 24 contexts combining back to back), averaged over its
 steady state, at the typical corner, with the Metal5 ties in the top's grid. Even if both
-worst VSS drops fell at the boundary, they would add to 0.91%, within the 1.6%. The drop
-maps of run 27 are in the run records, each with its scale in mV, the taps and the worst
-point.
+worst VSS drops fell at the boundary, they would add to 0.65%, within the 1.6%. The drop
+maps of run 42 are in the README, each with its scale in mV, the taps and the worst
+point. Release 1.0 dropped more (run 27: VDD 7.24 mV, VSS 6.98 mV at the top; VDD_CMB
+2.12 mV, VSS 3.93 mV in the partition), since its clock trees ran in every cycle.
 
 Test
 ----
@@ -296,7 +297,7 @@ the partition's chains reach their ports through the clamps. Scan shift runs wit
    * - 0 to 6
      - top level, VDD
      - ``clk``
-     - 955 or 956
+     - 956 or 957
    * - 7
      - top level, VDD
      - ``aclk``
@@ -304,10 +305,12 @@ the partition's chains reach their ports through the clamps. Scan shift runs wit
    * - 8 to 11
      - partition chains 0 to 3, VDD_CMB
      - ``clk``
-     - 598 or 599
+     - 602 or 603
 
-The lengths are those of the scan flush on the final netlists of run 27 (runs 14, 15 and 25
-gave the same). The longest chain takes 956 shift cycles, 38.2 us at 25 MHz. The eight flops of
+The lengths are those of the scan flush on the final netlists of run 42 (run 37 gave the
+same); release 1.0's chains were one flop shorter at the top and four in the partition
+(955 or 956, and 598 or 599; run 27), since release 1.1 adds the clock gates' enable
+registers. The longest chain takes 957 shift cycles, 38.3 us at 25 MHz. The eight flops of
 the reset and power-good synchronizers are on no chain. Sign-off times scan shift only.
 Capture (``test_mode`` 1, ``scan_en`` 0) is not a mode of its own, so capture timing is not
 signed off.
@@ -371,8 +374,8 @@ and ``cmb_pwr_en``, each counted from the mean clock arrival at the block's port
 with ``cmb_pwr_good`` asynchronous. The views are written from the flow's SDC without its
 driving cell and without its 20 fF output load: each output's table is indexed by the whole
 load on its driver, whose share inside the block is the pin's ``capacitance``. The cell's
-``area`` is the sum of its cells and SRAMs (2,804,840 um\ :sup:`2` in the slow view of run
-27), not the outline, which is in the LEF.
+``area`` is the sum of its cells and SRAMs (2,872,258 um\ :sup:`2` in the slow view of run
+42), not the outline, which is in the LEF.
 
 The flow's own views of the top, which read the partition through the partition's Liberty
 views, are not handed off. In run 26 they were 81 to 96 ps late on every output (the tool
@@ -409,16 +412,18 @@ error in the view can hide a violation at chip level. Since both sides time the 
 design, the check holds the way the views are written and read, not the partition's own
 views.
 
-The views of run 27 (``make signoff`` at a5ce133) pass:
+The views of run 42 (``make signoff`` at b2c7ebc) pass:
 
 .. code-block:: text
 
-   MODEL slow_1p08V_125C: 742 of 742 arcs matched; worst view - flat in ns: setup -0.000,
-     hold +0.000, clock to output -0.006 (clk rising -> m_axis_tuser[5] rise),
-     combinational -0.001, clock tree +0.000; 0 faults
-   MODEL typ_1p20V_25C: 742 of 742 arcs matched; ... clock to output -0.006; 0 faults
-   MODEL fast_1p32V_m40C: 742 of 742 arcs matched; ... clock to output -0.005; 0 faults
+   MODEL slow_1p08V_125C: 742 of 742 arcs matched; worst view - flat in ns: setup +0.000,
+     hold +0.000, clock to output -0.003 (clk rising -> scan_out[9] fall),
+     combinational -0.003, clock tree +0.000; 0 faults
+   MODEL typ_1p20V_25C: 742 of 742 arcs matched; ... clock to output -0.005; 0 faults
+   MODEL fast_1p32V_m40C: 742 of 742 arcs matched; ... clock to output -0.006; 0 faults
    MODEL PASS: slow, typ, fast within 0.050 ns
+
+Release 1.0's views (run 27) passed the same check, with at most 6 ps.
 
 What the views leave out
 ------------------------
@@ -435,26 +440,26 @@ Some things are missing from every view, whatever run wrote it:
 - the block has no power view for chip-level IR analysis, only the drops above and the
   drop maps in the run records.
 
-Release 1.1
+Release 1.0
 -----------
 
-These notes describe release 1.0 (a5ce133, run 27), the release. Release 1.1 (clock gating,
-not yet signed off) keeps every pin, supply, tap, mode and budget above. In its ``make
-signoff`` (run 37, 0425c0f) the scan chains are 956 or 957 flops on ports 0 to 6, 455 on
-port 7 and 602 or 603 on ports 8 to 11 (the enable registers that the gates add), the
-drops at the peak workload are VDD 4.57 mV (0.381%) and VSS 4.02 mV (0.335%) at the top,
-VDD_CMB 1.60 mV (0.133%) and VSS 3.65 mV (0.304%) in the partition, and the whole block
-draws 68.50 mW at the peak workload, 40.88 mW at one burst per 2,885 cycles and 12.58 mW
-with VDD_CMB off (typical corner, estimates; release 1.0: 113.25, 105.75 and 77.62 mW). Its
-views passed the model check. Its flat timing missed setup by 0.118 ns on ``m_axis_tready``
-(run 37), so its hand-off is not for integration yet.
+These notes describe release 1.1 (b2c7ebc, run 42), the release. Release 1.0 (a5ce133,
+run 27) has the same pins, supplies, taps, modes, budgets and hand-off views; it differs
+in the figures given above for it: its scan chains (955 or 956, 455, and 598 or 599
+flops), its drops at the peak workload, and its power, 113.25 mW at the peak workload,
+105.75 mW at one burst per 2,885 cycles and 77.62 mW with VDD_CMB off (typical corner,
+estimates; release 1.1 in run 42: 68.35, 40.76 and 12.61 mW). Release 1.1 also gates
+the clocks of register groups inside the block, so a group's registers are clocked only
+while it has work; nothing of that shows at the pins, since the cycle timing at the ports
+is release 1.0's on every case of the bench (``make compare-release``).
 
 What was run
 ------------
 
 The hand-off views, the IR figures and maps, the TopMetal2 measurement, the scan chain
-lengths and the model check above come from run 27 (``make signoff`` at a5ce133), whose
-``make handoff`` built the views with a ``MANIFEST`` naming that commit. Not run here,
+lengths and the model check above come from run 42 (``make signoff`` at b2c7ebc), whose
+``make handoff`` built the views with a ``MANIFEST`` naming that commit; release 1.0's
+figures come from run 27 (``make signoff`` at a5ce133). Not run here,
 since they belong to the chip: the ``clk`` to ``aclk`` skew check, the drop from the
 package to the taps, antennas on the chip's own routing to the pins, and any power-aware
 read of the views.

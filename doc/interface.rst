@@ -332,11 +332,11 @@ What was run
 
 Every port and register above, and each outcome in the table, is exercised by the
 top-level testbench against the reference model (its runs are listed in *Testbench runs*),
-in sign-off's ``bench`` and ``gatesim`` groups at both levels in run 37 (``make signoff``
-at 0425c0f, release 1.1), on the RTL and on the synthesized and final netlists, as in run
+in sign-off's ``bench`` and ``gatesim`` groups at both levels in run 42 (``make signoff``
+at b2c7ebc, release 1.1), on the RTL and on the synthesized and final netlists, as in run
 27 for release 1.0 (a5ce133). Release 1.1 changes no port, register or cycle at the
 ports: every bench run gives the same value on every output port at every clock edge on
-the RTL of both releases (``make compare-release``, run 37). Power control is also run on
-both levels' final netlists by the sequencing simulation of runs 27 and 37. Not run: scan
+the RTL of both releases (``make compare-release``, run 42). Power control is also run on
+both levels' final netlists by the sequencing simulation of runs 27 and 42. Not run: scan
 capture (``test_mode`` 1, ``scan_en`` 0), which no bench or sign-off mode covers, and any
 bench on the hand-off views.

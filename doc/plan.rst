@@ -643,6 +643,8 @@ Release 1.1 changes the RTL for clock gating alone (section Clock gating), from 
 28094a3. Every case of the top-level testbench gives the same value on every port at
 every clock edge on the RTL of both releases (``make compare-release``), which
 ``make ci`` and ``make signoff`` run. The outline, the ports and the units are unchanged.
+Release 1.1 signs off in run 42 (``make signoff`` at b2c7ebc), at 68.35 mW at the peak
+workload against release 1.0's 113.25 mW (typical corner, estimates).
 
 What was run
 ------------

@@ -350,3 +350,39 @@ global routing's total, DRC the detailed router's count, area the standard cell 
      - 0
      - 
      - 
+   * - `40 <40_make_signoff.rst>`_ ``make signoff`` at c6ee08a (release 1.1), stopped in the top's second ECO round
+     - 2026-12-26
+     - partition SIGNOFF PASS (29 groups, run 37's database again); top's first ECO round +0.150 in its view; second round stopped on a buffer name of the first (fixed in b2c7ebc, then that round alone and the top's sign-off groups but record passed, flat timing passed)
+     - +0.108 partition, +0.129 top (sign-off, after the second round alone)
+     - 0
+     - 0.101 partition, 0.050 top (sign-off)
+     - 0
+     - 0
+     - 345,327 partition
+   * - `41 <41_cmb_release_bars.rst>`_ ``signoff run --release`` on run 40's partition
+     - 2026-12-26
+     - SIGNOFF PASS (30 groups), record matched
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - `42 <42_make_signoff.rst>`_ ``make signoff`` at b2c7ebc (release 1.1)
+     - 2026-12-26
+     - both levels SIGNOFF PASS (29 and 30 groups), power 68.35 mW; every project check passed, flat timing +0.129 (func slow)
+     - +0.108 partition, +0.129 top (sign-off)
+     - 0
+     - 0.101 partition, 0.050 top (sign-off)
+     - 0
+     - 0
+     - 345,327 partition, 1,063,157 top
+   * - `43 <43_release_bars.rst>`_ ``signoff run --release`` on run 42's databases
+     - 2026-12-26
+     - SIGNOFF PASS at both levels (30 and 31 groups), record matched; release 1.1 signed off
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 

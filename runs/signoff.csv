@@ -2,31 +2,31 @@ name,figure,value
 camogli_cmb,bench_burst_cycles,1151
 camogli_cmb,bench_steady_end_ns,1.186e+06
 camogli_cmb,bench_steady_start_ns,265346
-camogli_cmb,cell_area_um2,320477
+camogli_cmb,cell_area_um2,345327
 camogli_cmb,core_area_um2,2.86892e+06
 camogli_cmb,die_area_um2,2.86892e+06
 camogli_cmb,excepted_endpoints,0
 camogli_cmb,exceptions,2
-camogli_cmb,hold_slack_ns,0.067483
+camogli_cmb,hold_slack_ns,0.101058
 camogli_cmb,period_ns,8.333
-camogli_cmb,power_mw,32.1485
-camogli_cmb,setup_slack_ns,0.417295
-camogli_cmb,synth_cells,14090
-camogli_cmb,timed_endpoints,15836
-camogli_cmb,wire_length_um,2.10326e+06
+camogli_cmb,power_mw,21.2562
+camogli_cmb,setup_slack_ns,0.108012
+camogli_cmb,synth_cells,14179
+camogli_cmb,timed_endpoints,15992
+camogli_cmb,wire_length_um,2.0526e+06
 camogli_eq,bench_burst_cycles,1151
 camogli_eq,bench_steady_end_ns,1.186e+06
 camogli_eq,bench_steady_start_ns,265346
-camogli_eq,cell_area_um2,1.0204e+06
+camogli_eq,cell_area_um2,1.06316e+06
 camogli_eq,core_area_um2,4.78153e+06
 camogli_eq,die_area_um2,4.78153e+06
 camogli_eq,excepted_endpoints,6
 camogli_eq,exceptions,5
-camogli_eq,hold_slack_ns,0.051876
+camogli_eq,hold_slack_ns,0.049572
 camogli_eq,max_delays_ns,5
 camogli_eq,period_ns,8.333
-camogli_eq,power_mw,113.254
-camogli_eq,setup_slack_ns,0.087631
-camogli_eq,synth_cells,57659
-camogli_eq,timed_endpoints,65142
-camogli_eq,wire_length_um,3.21711e+06
+camogli_eq,power_mw,68.3459
+camogli_eq,setup_slack_ns,0.128714
+camogli_eq,synth_cells,57910
+camogli_eq,timed_endpoints,65283
+camogli_eq,wire_length_um,3.2997e+06

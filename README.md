@@ -8,114 +8,90 @@ soft bits. It is built in IHP SG13G2 for 120 MHz, with twelve SRAMs. The combine
 nine SRAMs form a hardened partition, `camogli_cmb`, on a switched supply (VDD_CMB) that
 the site turns off when no extended-coverage device is scheduled.
 
-![layout of both levels, run 27](runs/layout.png)
+![layout of both levels, run 42 (release 1.1)](runs/layout.png)
 
-## Release 1.0
+## Release 1.1
 
-Release 1.0 is commit a5ce133 (tag v1.0), and it stays the release. Run 27 is `make
-signoff` from a clean checkout of it: both levels from the RTL to GDS through their ECO
-stages, the whole sign-off run of each level, the hand-off views and every project check.
-Both levels give **SIGNOFF PASS**, every project check passes, and `signoff run --release`
-passes at both levels on run 27's databases (run 28). `runs/signoff.csv` is run 27's, as
-`signoff run --record` wrote it. To rebuild release 1.0, check out
-a5ce133 and run `make signoff` there (about 2 h 30 min on 8 cores).
+Release 1.1 is commit b2c7ebc, and it is the release. It gates the clocks of register
+groups while they have nothing to take, with the function, the cycle timing at the ports
+and every limit of release 1.0 unchanged (*Camogli-EQ plan*, section Clock gating). Run 42
+is `make signoff` from a clean checkout of b2c7ebc: the cycle-by-cycle comparison with
+release 1.0, both levels from the RTL to GDS through their ECO stages, the whole sign-off
+run of each level, the hand-off views and every project check. Both levels give
+**SIGNOFF PASS**, the top with its power goal met, every project check passes, and
+`signoff run --release` passes at both levels on run 42's databases (run 43).
+`runs/signoff.csv` is run 42's, as `signoff run --record` wrote it. The commits after
+b2c7ebc change documents, run records and pictures only, nothing that the flow reads.
 
-| level | `signoff` verdict (run 27) | release bars (run 28) |
+| level | `signoff` verdict (run 42) | release bars (run 43) |
 |---|---|---|
-| `camogli_cmb` (partition) | SIGNOFF PASS, 29 groups pass | SIGNOFF PASS |
-| `camogli_eq` (top) | SIGNOFF PASS, 30 groups pass (levels with the partition's PASS, and goals, among them) | SIGNOFF PASS |
-
-## Release 1.1 (clock gating), not yet signed off
-
-Release 1.1 gates the clocks of register groups while they have nothing to take, with the
-function, the cycle timing at the ports and every limit of release 1.0 unchanged
-(*Camogli-EQ plan*, section Clock gating). Run 37 is `make signoff` from a clean checkout of
-0425c0f. What it reached:
-
-| item | run 37 (0425c0f) |
-|---|---|
-| release comparison, 12 bench runs, every port at every edge (`make compare-release`) | PASS; its bad case fails as intended |
-| `camogli_cmb` sign-off | SIGNOFF PASS, 29 groups |
-| `camogli_eq` sign-off | SIGNOFF PASS, 30 groups, power goal met (68.50 mW, at most 96.3) |
-| release bars (`signoff run --release`, run 38) | SIGNOFF PASS at both levels (30 and 31 groups) |
-| power windows, standby target | PASS: standby 12.58 mW, at most 31.05 |
-| gate report, hand-off, model check, sequencing simulation, scan flush, UPF, X simulation, strict antenna deck, TopMetal2, and each `-bad` but one | PASS |
-| flat timing of both levels | **FAIL**: func mode, slow, setup -0.118 ns (`m_axis_tready` to the egress skid) |
-| `seq-sim-bad` | **FAIL**: its bad case no longer makes the simulation fail |
-
-So release 1.1 is not signed off, and release 1.0 stays the release. The two misses and
-their mends:
-
-- Flat timing: in the flat view the partition's registers are clocked 1.25 ns after the
-  top's (6.04 against 4.79 ns at slow). The placer had put the partition's clock gate 1.7 mm
-  west of the partition's clock pin, towards its enable's register. Its output then drives
-  a chain of wire buffers at 0.70 ns of slew, and the top's clock script, which counts the
-  partition's registers from the gate's input pin, missed the 1.36 ns between that pin and
-  the partition's. The constraints count port budgets from the mean clock arrival of the
-  registers; in the flat view that mean takes in the partition's registers and moved 0.33 ns
-  later (5.12 ns), and `m_axis_tready` missed by 0.118 ns. The top's sign-off, where the
-  partition is a Liberty view, counts the top's registers alone and passes; the paths
-  between the levels pass in flat timing too. After 0425c0f, `flow/cmb_clock_gate.tcl` moves
-  the gate beside the partition's clock pin after global placement, where release 1.0's
-  placement had it by chance, and the clock script counts the partition's registers from
-  the partition's own clock pin (run 39, to global routing).
-- `seq-sim-bad` held the clamp of `rd_data[7]` open. From release 1.1 the link's
-  `returned_data` is gated and loads nothing while the partition is off, so nothing takes
-  the unknown and the simulation passes. The bad case now holds `rd_valid`'s clamp open,
-  which an ungated input register takes; on run 37's netlists it fails as intended. The
-  old case stays in `tests/cases/clamp_open.sed` as a listed miss.
-
-Neither mend has been through a `make signoff` yet; that is the next step (about 3 h 10 min
-on 8 cores in run 37). `signoff/pending` is empty, since both sign-off runs pass.
+| `camogli_cmb` (partition) | SIGNOFF PASS, 29 groups pass | SIGNOFF PASS, 30 groups |
+| `camogli_eq` (top) | SIGNOFF PASS, 30 groups pass (levels with the partition's PASS, and goals with `power_mw` at most 96.3, among them) | SIGNOFF PASS, 31 groups |
 
 Power, typical corner, in mW (estimates: zero-delay activity):
 
-| point | release 1.0 (runs 27, 29; a5ce133) | release 1.1 (run 37; 0425c0f) | target |
+| point | release 1.0 (runs 27, 29; a5ce133) | release 1.1 (run 42; b2c7ebc) | target |
 |---|---|---|---|
-| peak workload, whole block (sign-off `power`) | 113.25 | 68.50 | at most 96.3 (goal in `signoff/camogli_eq.toml`) |
-| peak, top's own / partition | 81.10 / 32.15 | 47.24 / 21.26 | |
-| one burst per 2,885 cycles, top's own / partition (`make power-windows`) | 76.13 / 29.62 | 26.50 / 14.38 | |
-| standby, VDD_CMB off, top's own (`make power-windows`) | 77.62 | 12.58 | at most 31.05 (60% below release 1.0) |
+| peak workload, whole block (sign-off `power`) | 113.25 | 68.35 | at most 96.3 (goal in `signoff/camogli_eq.toml`) |
+| peak, top's own / partition | 81.10 / 32.15 | 47.09 / 21.26 | |
+| one burst per 2,885 cycles, top's own / partition (`make power-windows`) | 76.13 / 29.62 | 26.38 / 14.38 | |
+| standby, VDD_CMB off, top's own (`make power-windows`) | 77.62 | 12.61 | at most 31.05 (60% below release 1.0) |
 
 The RTL gates 23 register groups at the top and 23 in the partition through
-`eq_clock_gate` (4fb83c4 to 28094a3). The layout work it took is in the ECO stage
-(*Camogli-EQ floorplan*, sections Clock trees and ECO stage): in the partition, gated groups
-that come late on sign-off's extraction are fed from earlier on their branch; at the top,
-chains of rebuffer cells are taken out, and flip-flops at the high bits of trellis path
-metrics and deltas that still miss setup take a later clock where their own paths have time
-to spare (useful skew, 22 flip-flops in run 37). Run 37's full record, with release 1.0
-against release 1.1 by level and kind, is `runs/37_make_signoff.rst`.
+`eq_clock_gate` (4fb83c4 to 28094a3). The layout work it took (*Camogli-EQ floorplan*,
+sections Top level, Clock trees and ECO stage): the partition's clock gate is moved beside
+the partition's clock pin after global placement, and the top's tree balances the
+partition's registers from that pin; in the partition's ECO stage, gated groups that come
+late on sign-off's extraction are fed from earlier on their branch; in the top's, chains of
+rebuffer cells are taken out, and flip-flops at the high bits of trellis path metrics and
+deltas that still miss setup take a later clock where their own paths have time to spare
+(useful skew, 28 flip-flops in run 42). Run 42's full record, with release 1.0
+against release 1.1 by level, unit and kind, is `runs/42_make_signoff.rst`.
+
+Runs 37 and 40, the two `make signoff` runs of release 1.1 before it, are kept in `runs/`:
+run 37 (0425c0f) missed flat timing by 0.118 ns, since the placer had put the partition's
+clock gate 1.7 mm from the partition, and its `seq-sim-bad` case no longer failed; run 40
+(c6ee08a) stopped in the top's second ECO round, on a buffer name that the first round had
+made.
+
+## Release 1.0
+
+Release 1.0 is commit a5ce133. Run 27 is `make signoff` from a clean checkout of it, with
+**SIGNOFF PASS** at both levels (29 and 30 groups), every project check passing, and the
+release bars passing on its databases (run 28). To rebuild release 1.0, check out a5ce133
+and run `make signoff` there (about 2 h 30 min on 8 cores); its `runs/signoff.csv` is run
+27's.
 
 ## Targets and results
 
-Figures name the run that made them (`runs/`) and the commit it ran on: release 1.0 (the
-release) is run 27 at a5ce133, release 1.1 run 37 at 0425c0f, which is not signed off. Timing figures before routing rest on
-placement or global-route parasitics and are estimates; the sign-off figures are
-extracted. Power figures are at the typical corner with zero-delay activity, so they are
-estimates too.
+Figures name the run that made them (`runs/`) and the commit it ran on: release 1.1 (the
+release) is run 42 at b2c7ebc, release 1.0 run 27 at a5ce133. Timing figures before
+routing rest on placement or global-route parasitics and are estimates; the sign-off
+figures are extracted. Power figures are at the typical corner with zero-delay activity,
+so they are estimates too.
 
-| target | specification | release 1.1 (run 37, not signed off) | release 1.0 (run 27) |
+| target | specification | release 1.1 (run 42) | release 1.0 (run 27) |
 |---|---|---|---|
 | throughput | at most 2,885 cycles a burst | 1,151 (peak workload, all 24 contexts combining; sign-off `bench`) | 1,151; 1,858 with every burst equalized (bench of 3c76bdd) |
-| core clock, slow corner, 5% OCV, 250 ps, every mode | WNS >= 0 | partition +0.108 ns; top +0.162 ns (sign-off `slack`) | partition +0.417 ns; top +0.088 ns |
+| core clock, slow corner, 5% OCV, 250 ps, every mode | WNS >= 0 | partition +0.108 ns; top +0.129 ns (sign-off `slack`) | partition +0.417 ns; top +0.088 ns |
 | hold, every corner | >= 0 | partition +0.101 ns; top +0.050 ns | partition +0.067 ns; top +0.052 ns |
 | slew, capacitance, fanout | Liberty and SRAM limits | no pin over at either level, every mode and corner (sign-off `electrical`) | same |
-| clock arrival at port registers | within 0.5 ns of the mean (sign-off `clocks`) | partition 0.460 ns; top 0.170 ns (`clk`), 0.135 ns (`aclk`) | partition 0.324 ns; top 0.107 / 0.030 ns |
+| clock arrival at port registers | within 0.5 ns of the mean (sign-off `clocks`) | partition 0.460 ns; top 0.248 ns (`clk`), 0.134 ns (`aclk`) | partition 0.324 ns; top 0.107 / 0.030 ns |
 | clock gates' enables and skew | timed at the gate (plan, Clock gating) | every enable met at slow and fast; gated groups against the ungated registers in `make gate-report` (`GATE REPORT PASS`, 24 gates a level, slow and fast) | one gate |
-| flat timing across both levels, 3 modes, slow and fast | WNS >= 0 | **setup -0.118 ns** (func, slow; `m_axis_tready` to the egress skid, 17 endpoints), cmb_off and shift met; hold +0.050 ns (fast) (`make flat-timing`) | setup +0.088 ns, hold +0.052 ns |
+| flat timing across both levels, 3 modes, slow and fast | WNS >= 0 | setup +0.129 (func and cmb_off at slow) ns, hold +0.050 (fast) ns (`make flat-timing`) | setup +0.088 ns, hold +0.052 ns |
 | outline | 4,884 x 979.02 um; partition 2,930.4 um wide | die 4,781,534 um2 top, 2,868,920 um2 partition; sign-off `goals` pass | same |
 | cells | about 31,000 (estimate) | 72,089 at synthesis (top 57,910, partition 14,179) | 71,749 (57,659 and 14,090) |
-| peak power, whole block (sign-off `power`) | at most 96.3 mW (goal, 15% below release 1.0) | 68.50 mW (top's own 47.24, partition 21.26) | 113.25 mW (81.10 and 32.15) |
-| standby power, VDD_CMB off, top's own | at most 31.05 mW (60% below release 1.0) | 12.58 mW (`make power-windows`) | 77.62 mW (run 29) |
-| power at one burst per 2,885 cycles | (none) | top 26.50 mW, partition 14.38 mW (`make power-windows`) | top 76.13 mW, partition 29.62 mW (run 29) |
-| IR drop at the peak workload, each rail, taps as sources | 0.8% | top VDD 4.57 mV (0.381%), VSS 4.02 mV (0.335%); partition VSS 3.65 mV (0.304%), VDD_CMB 1.60 mV (0.133%) (sign-off `ir`) | top 7.24 / 6.98 mV; partition 3.93 / 2.12 mV |
-| antennas across the partition's edge | ratio within 200 (220 may stand) | no ratio over 220 reported (`make antenna-strict`) | worst 200.6 |
-| timing views against flat timing | within 50 ps (project's tolerance) | 0 arcs beyond at slow, typical and fast; worst 5 ps (`make model-check`) | 0 arcs beyond |
+| peak power, whole block (sign-off `power`) | at most 96.3 mW (goal, 15% below release 1.0) | 68.35 mW (top's own 47.09, partition 21.26) | 113.25 mW (81.10 and 32.15) |
+| standby power, VDD_CMB off, top's own | at most 31.05 mW (60% below release 1.0) | 12.61 mW (`make power-windows`) | 77.62 mW (run 29) |
+| power at one burst per 2,885 cycles | (none) | top 26.38 mW, partition 14.38 mW (`make power-windows`) | top 76.13 mW, partition 29.62 mW (run 29) |
+| IR drop at the peak workload, each rail, taps as sources | 0.8% | top VDD 4.16 mV (0.347%), VSS 4.10 mV (0.342%); partition VSS 3.65 mV (0.304%), VDD_CMB 1.60 mV (0.133%) (sign-off `ir`) | top 7.24 / 6.98 mV; partition 3.93 / 2.12 mV |
+| antennas across the partition's edge | ratio within 200 (220 may stand) | no ratio over 220 reported, 0 items (`make antenna-strict`) | worst 200.6 |
+| timing views against flat timing | within 50 ps (project's tolerance) | 0 arcs beyond at slow, typical and fast; worst 6 ps (`make model-check`) | 0 arcs beyond |
 | coverage | 90% lines and branches | 99.5% / 98.8% top, 99.3% / 98.8% partition | 99.5% / 98.9%, 99.3% / 98.8% |
-| mutants | 85% of 30, 70% of 20 control | 93.3% / 90% top, 90% / 90% partition | 90% / 90%, 93.3% / 100% |
+| mutants | 85% of 30, 70% of 20 control | 93.3% / 85% top, 90% / 90% partition | 90% / 90%, 93.3% / 100% |
 | routing, DRC (main decks), LVS | clean | both levels pass all three | same |
 
-IR drop at the peak workload, run 27 (release 1.0; scale in mV, taps as squares, worst point circled):
+IR drop at the peak workload, run 42 (release 1.1; scale in mV, taps as squares, worst point circled):
 
 ![VDD of the top level](runs/ir_VDD.png)
 ![VSS of the top level](runs/ir_VSS.png)
@@ -124,33 +100,31 @@ IR drop at the peak workload, run 27 (release 1.0; scale in mV, taps as squares,
 
 ## Status
 
-Release 1.0 is the release. Its RTL was frozen at commit 3c76bdd; release 1.1 changes it for
-clock gating alone (4fb83c4 to 28094a3). Release 1.1 reached both levels' `SIGNOFF PASS`,
-the release bars and the power targets in one `make signoff` (run 37), and misses flat
-timing and one check's bad case, above. `signoff/pending` is empty.
+Release 1.1 (b2c7ebc) is the release. Its RTL changes release 1.0's, frozen at commit
+3c76bdd, for clock gating alone (4fb83c4 to 28094a3). Release 1.1 signs off in one `make
+signoff` (run 42) with every project check passing, and its release bars pass (run 43).
+`signoff/pending` is empty.
 
-Closed for release 1.0, and for release 1.1 as far as run 37 shows: specification (with the
-clock gating of release 1.1), reference model, RTL of every unit, the top-level testbench
-(12 runs, the workload at the specification's peak) and the cycle-by-cycle comparison with
-release 1.0, coverage and mutants at both levels (also in CI), constraints by mode, the
-outline, floorplan, grid (with Metal5 ties at the top) and scan at both levels, the clock
-trees (through the gates in release 1.1) with early SRAM clocks, both levels routed to GDS
-with ECO stages on sign-off's extraction, both levels signed off in one `make signoff`, the
-release bars, the hand-off views (`make handoff`, the top's Liberty timed flat on both
-levels) and their model check, the UPF (read in CI), antennas across the partition's edge,
-TopMetal2 kept free, and the project's own checks: release comparison, power windows, clock
-gate report, reset X simulation, sequencing simulation, scan flush of all 16 chains, flat
-timing, the hand-off check, the model check, the strict antenna deck and the TopMetal2
-check, each seen to fail on a bad input.
+Closed for both releases: specification (with the clock gating of release 1.1), reference
+model, RTL of every unit, the top-level testbench (12 runs, the workload at the
+specification's peak) and the cycle-by-cycle comparison of release 1.1 with release 1.0,
+coverage and mutants at both levels (also in CI), constraints by mode, the outline,
+floorplan, grid (with Metal5 ties at the top) and scan at both levels, the clock trees
+(through the gates in release 1.1) with early SRAM clocks, both levels routed to GDS with
+ECO stages on sign-off's extraction, both levels signed off in one `make signoff`, the
+release bars, the power goal and the standby target, the hand-off views (`make handoff`,
+the top's Liberty timed flat on both levels) and their model check, the UPF (read in CI),
+antennas across the partition's edge, TopMetal2 kept free, and the project's own checks:
+release comparison, power windows, clock gate report, reset X simulation, sequencing
+simulation, scan flush of all 16 chains, flat timing, the hand-off check, the model check,
+the strict antenna deck and the TopMetal2 check, each seen to fail on a bad input.
 
 Open:
-- release 1.1: flat timing (-0.118 ns at slow on `m_axis_tready`) and `seq-sim-bad`'s bad
-  case, both mended after 0425c0f and not yet through a `make signoff`;
 - the sequencing simulation does not see an open clamp on `rd_data` in release 1.1, since
   nothing loads `rd_data` while the partition is off (`tests/cases/clamp_open.sed`, a
-  listed miss);
-- the partition's port skew in run 37 is 0.460 ns against 0.5 at slow, on an ungated
-  register (`u_control/bank_select[4]`) that the ECO stage's late-gate step does not move;
+  listed miss; `seq-sim-bad` holds `rd_valid`'s clamp open instead);
+- the partition's port skew is 0.460 ns against 0.5 at slow, on an ungated register
+  (`u_control/bank_select[4]`) that the ECO stage's late-gate step does not move;
 - DRC ran the kit's main decks; the extra rule set is left out (`decks.extra_rules = false`,
   as a release does over 10,000 cells), since one of its decks ran over 78 minutes alone;
 - the partition's own Liberty views, which the top's flow reads and sign-off reads when it
@@ -188,7 +162,7 @@ matplotlib`).
 | `make bench` | the top-level testbench, every run |
 | `make unit` | the unit benches |
 | `make cases` | regenerates `tests/cases/` from the reference model |
-| `make signoff` | the release comparison, both levels from RTL to GDS through two ECO rounds each, the whole sign-off run of each level (recorded in `runs/signoff.csv`), the hand-off views and the project's checks, the power windows and the gate report among them; about 2 h 30 min on 8 cores for release 1.0 (run 27), 3 h 7 min for release 1.1 (run 37) |
+| `make signoff` | the release comparison, both levels from RTL to GDS through two ECO rounds each, the whole sign-off run of each level (recorded in `runs/signoff.csv`), the hand-off views and the project's checks, the power windows and the gate report among them; about 2 h 30 min on 8 cores for release 1.0 (run 27), 3 h 21 min for release 1.1 (run 42) |
 | `make cmb-final`, `make eq-final` | the partition, then the top, to GDS; `cmb-eco`, `eq-eco` then repair on sign-off's extraction |
 | `make handoff` | the hand-off views in `build/handoff` with a `MANIFEST`, the top's Liberty timed flat on both levels (`scripts/flat_views.tcl`) |
 | `make model-check` | the top's Liberty views against flat timing of both levels on sign-off's netlists and SPEF, arc by arc at each corner |

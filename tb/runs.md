@@ -139,6 +139,12 @@ lost reset of `u_scheduler.hit_q`, the write of `entry[2]` stuck on and `op[0]` 
 the whole list ran, and every run passed. `scripts/compare_releases.sh` found every port the
 same as with release 1.0's RTL at every edge of all 12 runs, for each of the six.
 
+Sign-off draws its mutants and judges equivalence anew in each run. In release 1.1's
+signing run (run 42, `make signoff` at b2c7ebc) the survivors were five at each level, each
+one listed here: at the top `u_staging.residual`, `g_clamp[9]`, bit 5 of `dropped`,
+`hit_q` and `sum_valid` in lane 2's gate enable (93.3%, and 85% of the control draw); in
+the partition `entry[2]`, `rd_q` of banks 1 and 6, `op[0]` and `angle_start` (90% and 90%).
+
 Top level:
 
 - The lost reset of `u_staging.residual`. The register loads the saturated residual on every
