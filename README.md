@@ -78,7 +78,7 @@ so they are estimates too.
 | slew, capacitance, fanout | Liberty and SRAM limits | no pin over at either level, every mode and corner (sign-off `electrical`) | same |
 | clock arrival at port registers | within 0.5 ns of the mean (sign-off `clocks`) | partition 0.460 ns; top 0.248 ns (`clk`), 0.134 ns (`aclk`) | partition 0.324 ns; top 0.107 / 0.030 ns |
 | clock gates' enables and skew | timed at the gate (plan, Clock gating) | every enable met at slow and fast; gated groups against the ungated registers in `make gate-report` (`GATE REPORT PASS`, 24 gates a level, slow and fast) | one gate |
-| flat timing across both levels, 3 modes, slow and fast | WNS >= 0 | setup +0.129 (func and cmb_off at slow) ns, hold +0.050 (fast) ns (`make flat-timing`) | setup +0.088 ns, hold +0.052 ns |
+| flat timing across both levels, 3 modes, slow and fast | WNS >= 0 | setup +0.129 ns (func and cmb_off at slow), hold +0.050 ns (fast) (`make flat-timing`) | setup +0.088 ns, hold +0.052 ns |
 | outline | 4,884 x 979.02 um; partition 2,930.4 um wide | die 4,781,534 um2 top, 2,868,920 um2 partition; sign-off `goals` pass | same |
 | cells | about 31,000 (estimate) | 72,089 at synthesis (top 57,910, partition 14,179) | 71,749 (57,659 and 14,090) |
 | peak power, whole block (sign-off `power`) | at most 96.3 mW (goal, 15% below release 1.0) | 68.35 mW (top's own 47.09, partition 21.26) | 113.25 mW (81.10 and 32.15) |
