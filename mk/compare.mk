@@ -13,3 +13,38 @@ compare-release-bad:
 	cat build/compare/bad.log
 	grep -q "^RELEASE COMPARE FAIL" build/compare/bad.log
 	grep -m1 " DIFFER at " build/compare/bad.log
+
+# ECO comparison: release 1.1 against the ECO's patched copy, each with its own bench and cases. A
+# run must agree up to and including the edge that accepts its first read of ID (word address 0) or
+# write address of a counter (words 4 to 11), and may differ after it.
+COMPARE_ECO ?= counter_clear
+COMPARE_ECO_REFERENCE ?= b2c7ebc
+COMPARE_ECO_CUT = --cut-read 0 --cut-write 4-11
+compare_eco = ECO=$(COMPARE_ECO) REFERENCE=$(COMPARE_ECO_REFERENCE) CUT="$(COMPARE_ECO_CUT)" sh scripts/compare_releases.sh
+
+.PHONY: compare-eco compare-eco-bad compare-cut-bad
+compare-eco:
+	$(compare_eco)
+
+# the comparison must fail on a clear that any register write sets, before the run's cut
+compare-eco-bad:
+	mkdir -p build/compare_eco
+	! PATCH=tests/cases/compare_eco_early.sed $(compare_eco) > build/compare_eco/bad.log 2>&1
+	cat build/compare_eco/bad.log
+	grep -q "^ECO COMPARE FAIL" build/compare_eco/bad.log
+	grep -m1 " FAIL  difference at clk .* before the cut at clk " build/compare_eco/bad.log
+
+# The cut alone on two hand-made traces: the new one differs one edge before an ID read, and
+# passes once that edge is put back.
+CUT_BAD = build/compare_eco/cut
+compare-cut-bad:
+	rm -rf $(CUT_BAD) && mkdir -p $(CUT_BAD)/ref $(CUT_BAD)/new $(CUT_BAD)/good
+	cp tests/cases/compare_cut.ref.trace $(CUT_BAD)/ref/cut.trace
+	cp tests/cases/compare_cut.new.trace $(CUT_BAD)/new/cut.trace
+	{ head -n 5 $(CUT_BAD)/new/cut.trace; sed -n 6p $(CUT_BAD)/ref/cut.trace; tail -n +7 $(CUT_BAD)/new/cut.trace; } > $(CUT_BAD)/good/cut.trace
+	for side in ref new good; do printf 'BENCH PASS\n- camogli_eq_tb.sv:1: Verilog $$finish\n' > $(CUT_BAD)/$$side/cut.log; done
+	! $(PYTHON) scripts/compare_traces.py run $(COMPARE_ECO_CUT) cut $(CUT_BAD)/ref $(CUT_BAD)/new > $(CUT_BAD)/bad.log
+	$(PYTHON) scripts/compare_traces.py run $(COMPARE_ECO_CUT) cut $(CUT_BAD)/ref $(CUT_BAD)/good > $(CUT_BAD)/good.log
+	cat $(CUT_BAD)/bad.log $(CUT_BAD)/good.log
+	grep -q "FAIL  difference at clk 4 (33.332 ns) s_axil_rdata ref=00000000 new=00000001, before the cut at clk 4 (33.332 ns, read 0x000)" $(CUT_BAD)/bad.log
+	grep -q "CUT   at clk 4 (33.332 ns, read 0x000), first difference at clk 5 (41.665 ns) s_axil_rdata ref=ca0e0100 new=ca0e0102" $(CUT_BAD)/good.log

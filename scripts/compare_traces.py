@@ -4,6 +4,7 @@ import argparse
 import json
 import re
 import sys
+from collections import namedtuple
 from pathlib import Path
 
 VERILATOR_FINISH = re.compile(r"^- .*Verilog \$finish")
@@ -106,8 +107,83 @@ def read_end(trace, line, path, edges):
         raise TraceError(f"{path} goes on after its end mark")
 
 
-def compare_traces(reference_path, new_path):
-    """Edges of clk on SAME, or a description of the first difference."""
+class Cut:
+    """AXI4-Lite reads and writes of given word addresses (addr[11:2]), after which traces may differ."""
+
+    def __init__(self, reads, writes):
+        self.channels = [(kind, words) for kind, words in (("read", reads), ("write", writes)) if words]
+
+    def watch(self, columns):
+        """A function of a trace line that names the access it accepts at an aclk edge, if any."""
+        channels = []
+        for kind, words in self.channels:
+            prefix = "s_axil_ar" if kind == "read" else "s_axil_aw"
+            try:
+                found = [columns.index(name) for name in (f"in:{prefix}addr", f"in:{prefix}valid", f"out:{prefix}ready")]
+            except ValueError:
+                raise TraceError(f"no {prefix}addr, {prefix}valid or {prefix}ready column in the trace") from None
+            channels.append((kind, words, *found))
+
+        def access(line):
+            values = line.decode().split()
+            for kind, words, address, valid, ready in channels:
+                handshake = {values[valid], values[ready]}
+                if "0" in handshake:
+                    continue
+                # an unknown valid or address could hide the access, so it stops the comparison
+                if handshake != {"1"} or not re.fullmatch(r"[0-9a-f]+", values[address]):
+                    raise TraceError(f"unknown {kind} handshake at {values[0]}: address {values[address]}, "
+                                     f"valid {values[valid]}, ready {values[ready]}")
+                if int(values[address], 16) >> 2 in words:
+                    return f"{kind} 0x{int(values[address], 16) & ~3:03x}"
+            return None
+
+        return access
+
+
+class Walk:
+    """Edges of one trace as it is read, and the first access of a cut among them."""
+
+    def __init__(self, path, spaces, access=None):
+        self.path = path
+        self.spaces = spaces
+        self.access = access
+        self.edges = 0
+        self.clk_edges = 0
+        self.cut = None
+
+    def step(self, line):
+        if line.count(b" ") != self.spaces:
+            raise TraceError(f"unparsed line {self.edges + 2} of {self.path}")
+        self.edges += 1
+        time, clock, _ = line.split(b" ", 2)
+        if clock == b"clk":
+            self.clk_edges += 1
+        elif self.access and not self.cut:
+            found = self.access(line)
+            if found:
+                self.cut = (self.edges, self.clk_edges, time.decode(), found)
+
+    def finish(self, trace, line):
+        """Read on from line to the end mark."""
+        while not line.startswith(b"end "):
+            if not line.endswith(b"\n"):
+                raise TraceError(f"{self.path} cut short after {self.edges} edges")
+            self.step(line)
+            line = trace.readline()
+        read_end(trace, line, self.path, self.edges)
+
+
+Outcome = namedtuple("Outcome", "clk_edges difference edge cycle cut opened")
+
+
+def compare_traces(reference_path, new_path, cut=None):
+    """Edges of clk read and the first difference, if any.
+
+    With a cut, both traces are read to their end marks, clk_edges counts the whole reference,
+    edge and cycle place the first difference and cut is the reference's first access of the cut
+    (edge, clk cycle, time, access). opened tells that the access came before the difference.
+    """
     with open(reference_path, "rb") as reference, open(new_path, "rb") as new:
         header = reference.readline()
         if not header.startswith(b"time edge "):
@@ -115,28 +191,36 @@ def compare_traces(reference_path, new_path):
         if new.readline() != header:
             raise TraceError(f"{new_path} has another header than {reference_path}")
         columns = header.decode().split()
-        spaces = len(columns) - 1
+        walk = Walk(reference_path, len(columns) - 1, cut.watch(columns) if cut else None)
 
-        edges = 0
-        clk_edges = 0
         while True:
             old_line = reference.readline()
             new_line = new.readline()
             for path, line in ((reference_path, old_line), (new_path, new_line)):
                 if not line.endswith(b"\n"):
-                    raise TraceError(f"{path} cut short after {edges} edges")
+                    raise TraceError(f"{path} cut short after {walk.edges} edges")
             if old_line != new_line:
-                return clk_edges, first_difference(columns, (reference, old_line, reference_path),
-                                                   (new, new_line, new_path), edges)
+                break
             if old_line.startswith(b"end "):
-                read_end(reference, old_line, reference_path, edges)
-                read_end(new, new_line, new_path, edges)
-                return clk_edges, None
-            if old_line.count(b" ") != spaces:
-                raise TraceError(f"unparsed line {edges + 2} of {reference_path}")
-            edges += 1
-            if old_line.split(b" ", 2)[1] == b"clk":
-                clk_edges += 1
+                read_end(reference, old_line, reference_path, walk.edges)
+                read_end(new, new_line, new_path, walk.edges)
+                return Outcome(walk.clk_edges, None, None, None, walk.cut, walk.cut is not None)
+            walk.step(old_line)
+
+        difference = first_difference(columns, (reference, old_line, reference_path),
+                                      (new, new_line, new_path), walk.edges)
+        edge = walk.edges + 1
+        cycle = walk.clk_edges + (b" clk " in (new_line if old_line.startswith(b"end ") else old_line))
+        if not cut:
+            return Outcome(walk.clk_edges, difference, edge, cycle, None, False)
+
+        # the rest of both traces, the reference's watched for the cut if it has not come yet
+        opened = walk.cut is not None
+        new_walk = Walk(new_path, walk.spaces)
+        new_walk.edges = walk.edges
+        walk.finish(reference, old_line)
+        new_walk.finish(new, new_line)
+        return Outcome(walk.clk_edges, difference, edge, cycle, walk.cut, opened)
 
 
 def first_difference(columns, reference, new, edges):
@@ -170,18 +254,62 @@ def check_run(args):
     name = args.name
     verdicts = {side: bench_verdict(Path(folder) / f"{name}.log")
                 for side, folder in (("ref", args.reference), ("new", args.new))}
+    cut = Cut(args.cut_read, args.cut_write) if args.cut_read or args.cut_write else None
     try:
-        clk_edges, difference = compare_traces(Path(args.reference) / f"{name}.trace", Path(args.new) / f"{name}.trace")
+        outcome = compare_traces(Path(args.reference) / f"{name}.trace", Path(args.new) / f"{name}.trace", cut)
     except (OSError, ValueError, TraceError) as error:
         print(f"{name:<28} FAIL {error}")
         return 1
 
-    failed_benches = [f"bench {side}: {verdict}" for side, verdict in verdicts.items() if verdict != "BENCH PASS"]
-    if difference:
-        print(f"{name:<28} DIFFER at {difference}" + "".join(f"  ({text})" for text in failed_benches))
+    failed_benches = "".join(f"  (bench {side}: {verdict})" for side, verdict in verdicts.items() if verdict != "BENCH PASS")
+    if cut:
+        return report_cut(name, outcome, failed_benches)
+    if outcome.difference:
+        print(f"{name:<28} DIFFER at {outcome.difference}" + failed_benches)
         return 1
-    print(f"{name:<28} {clk_edges:>8}  SAME" + "".join(f"  ({text})" for text in failed_benches))
+    print(f"{name:<28} {outcome.clk_edges:>8}  SAME" + failed_benches)
     return 1 if failed_benches else 0
+
+
+def report_cut(name, outcome, failed_benches):
+    """One line a run: SAME, CUT with the first difference after the cut, or FAIL."""
+    difference = ""
+    if outcome.difference:
+        time, port = outcome.difference.split(" ", 1)
+        difference = f"difference at clk {outcome.cycle} ({time} ns) {port}"
+    access = ""
+    if outcome.cut:
+        cut_edge, cycle, time, kind = outcome.cut
+        access = f"clk {cycle} ({time} ns, {kind})"
+
+    if not outcome.cut and not outcome.difference:
+        verdict, text = "SAME", ""
+    elif outcome.opened:
+        verdict, text = "CUT", f"at {access}, " + (f"first {difference}" if difference else "no difference after it")
+    elif outcome.cut:
+        place = "on" if cut_edge == outcome.edge else "before"
+        verdict, text = "FAIL", f"{difference}, {place} the cut at {access}"
+    else:
+        verdict, text = "FAIL", f"{difference}, no cut"
+    if failed_benches and verdict != "FAIL":
+        verdict, text = "FAIL", f"{verdict} {text}".strip()
+    print(f"{name:<28} {outcome.clk_edges:>8}  {verdict:<4}  {text}{failed_benches}".rstrip())
+    return 0 if verdict != "FAIL" else 1
+
+
+def check_bench(args):
+    verdict = bench_verdict(Path(args.folder) / f"{args.name}.log")
+    print(f"{args.name:<28} {'':>8}  {'NEW' if verdict == 'BENCH PASS' else 'FAIL'}  no reference run, bench: {verdict}")
+    return 0 if verdict == "BENCH PASS" else 1
+
+
+def word_set(text):
+    """Word addresses from a list such as 0,4-11."""
+    words = set()
+    for part in text.split(","):
+        low, _, high = part.partition("-")
+        words.update(range(int(low, 0), int(high or low, 0) + 1))
+    return words
 
 
 def main():
@@ -198,7 +326,17 @@ def main():
     run.add_argument("name", help="run name, the stem of its .log and .trace")
     run.add_argument("reference", help="folder of the reference build's runs")
     run.add_argument("new", help="folder of the new build's runs")
+    run.add_argument("--cut-read", type=word_set, default=set(),
+                     help="word addresses (araddr[11:2], such as 0,4-11) whose first accepted read is the "
+                          "last edge at which the traces must agree")
+    run.add_argument("--cut-write", type=word_set, default=set(),
+                     help="the same for accepted write addresses (awaddr[11:2])")
     run.set_defaults(function=check_run)
+
+    bench = commands.add_parser("bench", help="bench verdict of a run that only the new build has")
+    bench.add_argument("name", help="run name, the stem of its .log")
+    bench.add_argument("folder", help="folder of the build's runs")
+    bench.set_defaults(function=check_bench)
 
     args = parser.parse_args()
     try:
