@@ -47,16 +47,20 @@ diff --git a/rtl/eq_regs.sv b/rtl/eq_regs.sv
  
    localparam logic [9:0] ADDR_ID = 10'h000;
    localparam logic [9:0] ADDR_CONTROL = 10'h001;
-@@ -248,6 +250,15 @@ module eq_regs (
+@@ -248,6 +250,19 @@ module eq_regs (
      end
    end
  
 +  // Counter writes. A write that enables byte 0 or byte 1 (the counter's field) clears the whole
 +  // counter, whatever its data. The decode stands for the aclk cycle of do_write; the counters act on
 +  // it at that cycle's second clk edge (eq_scheduler).
++  logic counter_strobe;
++
++  assign counter_strobe = write_mask[0] || write_mask[8];
++
 +  always_comb begin
 +    for (int c = 0; c < 8; c++) begin
-+      counter_clear[c] = do_write && write_word == ADDR_BURSTS_IN + 10'(c) && (write_mask[0] || write_mask[8]);
++      counter_clear[c] = do_write && write_word == ADDR_BURSTS_IN + 10'(c) && counter_strobe;
 +    end
 +  end
 +
