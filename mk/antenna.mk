@@ -1,16 +1,16 @@
 # Strict antenna check of the top's GDS (scripts/antenna_strict.sh), the partition merged in. Ratios
 # up to 220 against the limit of 200 may stand.
-ANTENNA_GDS ?= build/flow/camogli_eq/results/ihp-sg13g2/camogli_eq/eco/6_final.gds
+ANTENNA_GDS ?= $(EQ_ECO)/6_final.gds
 KLAYOUT_PYTHON ?= $(PYTHON_EXE)
 
 .PHONY: antenna-strict antenna-strict-bad
 antenna-strict:
-	bash scripts/antenna_strict.sh --out build/antenna/strict --top camogli_eq $(ANTENNA_GDS)
+	bash scripts/antenna_strict.sh --out build/antenna/strict$(CHECK_SUFFIX) --top camogli_eq $(ANTENNA_GDS)
 
 # The strict check must fail the generated layout's gates under 200 um of Metal1 without a diode and
 # under 200 um of Metal2 whose diode only Metal3 joins. The gate whose diode is on Metal1 passes, and
 # the one at a ratio of 210 is listed but stands.
-ANTENNA_BAD = build/antenna/bad
+ANTENNA_BAD = build/antenna/bad$(CHECK_SUFFIX)
 antenna-strict-bad:
 	rm -rf $(ANTENNA_BAD) && mkdir -p $(ANTENNA_BAD)
 	$(KLAYOUT_PYTHON) tests/cases/antenna_bad.py $(ANTENNA_BAD)/antenna_bad.gds

@@ -1,15 +1,15 @@
 # TopMetal2 of the top's GDS, the partition merged in (scripts/topmetal2_check.py): no shape of the
 # block's own on TopMetal2 or TopVia2, and no TM2.bR space, measured and by the kit's deck
-TOPMETAL2_GDS ?= build/flow/camogli_eq/results/ihp-sg13g2/camogli_eq/eco/6_final.gds
+TOPMETAL2_GDS ?= $(EQ_ECO)/6_final.gds
 KLAYOUT_PYTHON ?= $(PYTHON_EXE)
 
 .PHONY: topmetal2-check topmetal2-check-bad
 topmetal2-check:
-	$(KLAYOUT_PYTHON) scripts/topmetal2_check.py --cell camogli_cmb --out build/topmetal2 $(TOPMETAL2_GDS)
+	$(KLAYOUT_PYTHON) scripts/topmetal2_check.py --cell camogli_cmb --out build/topmetal2$(CHECK_SUFFIX) $(TOPMETAL2_GDS)
 
 # The check must fail the generated layout's two wide-line spaces of 4 um over 100 um, and let the
 # pairs at 5 um, over 40 um and of two 4 um lines stand
-TOPMETAL2_BAD = build/topmetal2_bad
+TOPMETAL2_BAD = build/topmetal2_bad$(CHECK_SUFFIX)
 topmetal2-check-bad:
 	rm -rf $(TOPMETAL2_BAD) && mkdir -p $(TOPMETAL2_BAD)
 	$(KLAYOUT_PYTHON) tests/cases/topmetal2_bad.py $(TOPMETAL2_BAD)/topmetal2_bad.gds

@@ -10,7 +10,7 @@ THREADS=2
 # FLAT_MODES and FLAT_CORNERS narrow the run, for the check's own test only
 FLAT_MODES=${FLAT_MODES:-func cmb_off shift}
 FLAT_CORNERS=${FLAT_CORNERS:-slow fast}
-BUILD=build/verif/flat_${STAGE}_$PARASITICS
+BUILD=${VERIF:-build/verif}/flat_${STAGE}_$PARASITICS
 export STAGE PARASITICS
 
 rm -rf $BUILD

@@ -3,10 +3,11 @@
 set -u
 cd "$(dirname "$0")/.."
 
-# GATE_BUILD reads another build's layouts (release 1.0's, for one); the reports stay in this one
+# GATE_BUILD reads another build's layouts (release 1.0's, for one), and TOP_SIGNOFF another whole
+# sign-off run of the top (an ECO's); the reports stay in this build, in OUT
 GATE_LEVELS=${GATE_LEVELS:-camogli_eq camogli_cmb}
 GATE_CORNERS=${GATE_CORNERS:-slow fast}
-OUT=build/gates
+OUT=${OUT:-build/gates}
 THREADS=4
 
 rm -rf $OUT

@@ -22,8 +22,12 @@ set build [setting GATE_BUILD build]
 # Sign-off exports the final netlist from eco/6_final.odb with the antenna diodes, which the flow's
 # eco/6_final.v leaves out. The SPEF names them, and sta drops the parasitics of every net whose
 # diode it cannot find (clk_early in the partition reads 47 ps early at slow), so sign-off's is taken.
-set netlist [setting NETLIST $build/signoff/$level/layout/final.v]
-set spef [setting SPEF $build/signoff/$level/parasitics/$corner_name.spef]
+set signoff $build/signoff/$level
+if {$level eq "camogli_eq"} {
+  set signoff [setting TOP_SIGNOFF $signoff]
+}
+set netlist [setting NETLIST $signoff/layout/final.v]
+set spef [setting SPEF $signoff/parasitics/$corner_name.spef]
 set sdc [setting SDC constraints/$level.func.sdc]
 set csv_file [setting CSV build/gates/$level.$corner.csv]
 set libraries [flat_libraries $corner]

@@ -1,12 +1,14 @@
 #!/bin/sh
 # Power windows of both levels' final netlists: switching activity from the gate-level bench
-# (tb/power_tb.sv) over each window, then per-instance power at the typical corner in OpenSTA
+# (tb/power_tb.sv of the sources that DESIGN lists) over each window, then per-instance power at the
+# typical corner in OpenSTA
 set -u
 cd "$(dirname "$0")/.."
 
 FLOW=${FLOW:-build/flow}
 SIGNOFF=${SIGNOFF:-build/signoff}
 OUT=${OUT:-build/power}
+DESIGN=${DESIGN:-design.json}
 TOP_NETLIST=${TOP_NETLIST:-$FLOW/camogli_eq/results/ihp-sg13g2/camogli_eq/eco/6_final.v}
 CMB_NETLIST=${CMB_NETLIST:-$FLOW/camogli_cmb/results/ihp-sg13g2/camogli_cmb/eco/6_final.v}
 CMB_VIEW=${CMB_VIEW:-$FLOW/camogli_cmb/results/ihp-sg13g2/camogli_cmb/eco/camogli_cmb_typ.lib}
@@ -32,6 +34,7 @@ done
 for file in $TOP_NETLIST $CMB_NETLIST $CMB_VIEW $TOP_SPEF $CMB_SPEF $CELLS $STDCELL_LIB; do
   [ -f "$file" ] || fail "missing $file"
 done
+TREE=$(python3 scripts/bench_tree.py $DESIGN) || fail "no bench in $DESIGN"
 
 # netlists and cell models
 rm -rf $OUT
@@ -64,14 +67,15 @@ start=$(date +%s)
 verilator --binary --timing --trace-saif --trace-underscore -j $JOBS --threads 1 -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
   -Wno-TIMESCALEMOD -Wno-ZERODLY -Wno-MODDUP --x-initial unique --x-assign unique +define+FUNCTIONAL \
   --output-split 20000 --output-split-cfuncs 2000 \
-  -Itb --top-module power_tb -Mdir $OUT/sim/obj -o power_tb \
+  -I$TREE/tb --top-module power_tb -Mdir $OUT/sim/obj -o power_tb \
   $OUT/sim/trace.vlt $SRAM_MODELS $OUT/sim/cells.v $OUT/sim/camogli_eq.v $OUT/sim/camogli_cmb.v \
-  tb/axil_master.sv tb/axis_source.sv tb/axis_sink.sv tb/power_tb.sv > $OUT/sim/build.log 2>&1 ||
+  $TREE/tb/axil_master.sv $TREE/tb/axis_source.sv $TREE/tb/axis_sink.sv $TREE/tb/power_tb.sv > $OUT/sim/build.log 2>&1 ||
   { grep -A3 '%Error' $OUT/sim/build.log | head -30; fail "bench build failed, see $OUT/sim/build.log"; }
 echo "bench built in $(($(date +%s) - start)) s"
 [ -n "${BUILD_ONLY:-}" ] && exit 0
 
-# windows, run side by side
+# Windows, run side by side. The bench reads its case from tests/cases under its working folder.
+run=$(realpath $OUT)
 for window in $WINDOWS; do
   case $window in
     rate) args=$RATE_ARGS ;;
@@ -79,8 +83,8 @@ for window in $WINDOWS; do
     *) fail "unknown window $window" ;;
   esac
   ( start=$(date +%s)
-    timeout $SIM_TIMEOUT $OUT/sim/obj/power_tb +verilator+seed+1 +window=$window +saif=$OUT/$window.saif $args \
-      > $OUT/$window.log 2>&1
+    (cd $TREE && exec timeout $SIM_TIMEOUT $run/sim/obj/power_tb +verilator+seed+1 +window=$window \
+      +saif=$run/$window.saif $args) > $OUT/$window.log 2>&1
     echo "status $?" >> $OUT/$window.log
     echo "$window window simulated in $(($(date +%s) - start)) s" ) &
 done

@@ -4,9 +4,11 @@ set -u
 cd "$(dirname "$0")/.."
 
 # SOURCE is rtl (design.json's files as written), elab (the same, elaborated and flattened by yosys
-# read_slang, still word-level) or synth (the flow's netlists of both levels)
+# read_slang, still word-level) or synth (the flow's netlists of both levels). DESIGN names another
+# design.json, such as an ECO's patched copy, whose bench folder gives the bench too.
 SOURCE=${SOURCE:-rtl}
-BUILD=build/verif/xprop_$SOURCE${PATCH:+_patched}
+DESIGN=${DESIGN:-design.json}
+BUILD=${VERIF:-build/verif}/xprop_$SOURCE${PATCH:+_patched}
 SRAM=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram
 CELLS=$FLOW_HOME/platforms/ihp-sg13g2/verilog/sg13g2_stdcell.v
 FLOW=build/flow
@@ -21,6 +23,7 @@ fail() {
 
 rm -rf $BUILD
 mkdir -p $BUILD/src || fail "cannot create $BUILD"
+TREE=$(python3 scripts/bench_tree.py $DESIGN) || fail "no bench in $DESIGN"
 
 python3 scripts/sim_cells.py $CELLS $BUILD/cells.v || fail "cannot adapt the cell models at $CELLS"
 MODELS="$SRAM/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v $BUILD/cells.v"
@@ -29,8 +32,8 @@ for macro in $MACROS; do
 done
 
 case $SOURCE in
-  rtl | elab) FILES=$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))') ||
-    fail "no file list in design.json" ;;
+  rtl | elab) FILES=$(python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $DESIGN) ||
+    fail "no file list in $DESIGN" ;;
   synth) FILES="$TOP_NETLIST $CMB_NETLIST" ;;
   *) fail "SOURCE must be rtl, elab or synth" ;;
 esac
@@ -124,7 +127,7 @@ EOF
     ;;
 esac
 
-iverilog -g2012 -DFUNCTIONAL -s xprop_tb -I $BUILD -o $BUILD/xprop_tb.vvp $SIM_FILES tb/xprop_tb.sv \
+iverilog -g2012 -DFUNCTIONAL -s xprop_tb -I $BUILD -o $BUILD/xprop_tb.vvp $SIM_FILES $TREE/tb/xprop_tb.sv \
   > $BUILD/build.log 2>&1
 status=$?
 if [ $status -ne 0 ] || grep -q "sorry:\|error:" $BUILD/build.log; then
