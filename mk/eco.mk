@@ -43,3 +43,12 @@ eq-clear-run:
 	$(EQ_FLOW) FLOW_VARIANT=$(ECO_NAME) run RUN_SCRIPT=$(CURDIR)/eco/$(ECO_NAME)/eco.tcl RUN_LOG_NAME_STEM=6_0_clear \
 	  ECO_CLEAR_HOLD_MARGIN=$(ECO_CLEAR_HOLD_MARGIN) ECO_CLEAR_STOP=$(ECO_CLEAR_STOP)
 	[ "$(ECO_CLEAR_STOP)" = patch ] || $(EQ_FLOW) FLOW_VARIANT=$(ECO_NAME) do-6_report do-gds
+
+# The ECO's new cells over the die (runs/eco_cells.png), against release 1.1's top database
+ECO_PICTURE_RUN ?= ECO stage at $(shell git rev-parse --short HEAD)
+.PHONY: eco-picture
+eco-picture:
+	mkdir -p build/eco/$(ECO_NAME)
+	START_ODB=$(EQ_ECO)/6_final.odb ECO_ODB=$(EQ_CLEAR)/6_final.odb OUT_CSV=build/eco/$(ECO_NAME)/cells.csv \
+	  $(OPENROAD) -no_splash -exit scripts/eco_cells.tcl
+	$(PYTHON) scripts/eco_cells_png.py build/eco/$(ECO_NAME)/cells.csv --caption "$(ECO_PICTURE_RUN)" --out runs/eco_cells.png
