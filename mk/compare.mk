@@ -34,17 +34,31 @@ compare-eco-bad:
 	grep -q "^ECO COMPARE FAIL" build/compare_eco/bad.log
 	grep -m1 " FAIL  difference at clk .* before the cut at clk " build/compare_eco/bad.log
 
-# The cut alone on two hand-made traces: the new one differs one edge before an ID read, and
-# passes once that edge is put back.
+# The cut alone on hand-made pairs of traces, each new one differing one edge (line 6) before
+# the first access of the cut and passing once that edge is put back: compare_cut before an ID
+# read, compare_cut_write before a counter write with an ID read after it. Without the write half
+# the second pair's cut falls at that ID read, after the difference.
 CUT_BAD = build/compare_eco/cut
+
+# ref, new and good traces of one pair, with passing bench logs, and both verdicts
+define compare_cut
+cp tests/cases/compare_$(1).ref.trace $(CUT_BAD)/ref/$(1).trace
+cp tests/cases/compare_$(1).new.trace $(CUT_BAD)/new/$(1).trace
+{ head -n 5 $(CUT_BAD)/new/$(1).trace; sed -n 6p $(CUT_BAD)/ref/$(1).trace; tail -n +7 $(CUT_BAD)/new/$(1).trace; } > $(CUT_BAD)/good/$(1).trace
+for side in ref new good; do printf 'BENCH PASS\n- camogli_eq_tb.sv:1: Verilog $$finish\n' > $(CUT_BAD)/$$side/$(1).log; done
+! $(PYTHON) scripts/compare_traces.py run $(COMPARE_ECO_CUT) $(1) $(CUT_BAD)/ref $(CUT_BAD)/new > $(CUT_BAD)/$(1).bad.log
+$(PYTHON) scripts/compare_traces.py run $(COMPARE_ECO_CUT) $(1) $(CUT_BAD)/ref $(CUT_BAD)/good > $(CUT_BAD)/$(1).good.log
+cat $(CUT_BAD)/$(1).bad.log $(CUT_BAD)/$(1).good.log
+endef
+
 compare-cut-bad:
 	rm -rf $(CUT_BAD) && mkdir -p $(CUT_BAD)/ref $(CUT_BAD)/new $(CUT_BAD)/good
-	cp tests/cases/compare_cut.ref.trace $(CUT_BAD)/ref/cut.trace
-	cp tests/cases/compare_cut.new.trace $(CUT_BAD)/new/cut.trace
-	{ head -n 5 $(CUT_BAD)/new/cut.trace; sed -n 6p $(CUT_BAD)/ref/cut.trace; tail -n +7 $(CUT_BAD)/new/cut.trace; } > $(CUT_BAD)/good/cut.trace
-	for side in ref new good; do printf 'BENCH PASS\n- camogli_eq_tb.sv:1: Verilog $$finish\n' > $(CUT_BAD)/$$side/cut.log; done
-	! $(PYTHON) scripts/compare_traces.py run $(COMPARE_ECO_CUT) cut $(CUT_BAD)/ref $(CUT_BAD)/new > $(CUT_BAD)/bad.log
-	$(PYTHON) scripts/compare_traces.py run $(COMPARE_ECO_CUT) cut $(CUT_BAD)/ref $(CUT_BAD)/good > $(CUT_BAD)/good.log
-	cat $(CUT_BAD)/bad.log $(CUT_BAD)/good.log
-	grep -q "FAIL  difference at clk 4 (33.332 ns) s_axil_rdata ref=00000000 new=00000001, before the cut at clk 4 (33.332 ns, read 0x000)" $(CUT_BAD)/bad.log
-	grep -q "CUT   at clk 4 (33.332 ns, read 0x000), first difference at clk 5 (41.665 ns) s_axil_rdata ref=ca0e0100 new=ca0e0102" $(CUT_BAD)/good.log
+	$(call compare_cut,cut)
+	grep -q "FAIL  difference at clk 4 (33.332 ns) s_axil_rdata ref=00000000 new=00000001, before the cut at clk 4 (33.332 ns, read 0x000)" $(CUT_BAD)/cut.bad.log
+	grep -q "CUT   at clk 4 (33.332 ns, read 0x000), first difference at clk 5 (41.665 ns) s_axil_rdata ref=ca0e0100 new=ca0e0102" $(CUT_BAD)/cut.good.log
+	$(call compare_cut,cut_write)
+	grep -q "FAIL  difference at clk 4 (33.332 ns) s_axil_bvalid ref=0 new=1, before the cut at clk 4 (33.332 ns, write 0x01c)" $(CUT_BAD)/cut_write.bad.log
+	grep -q "CUT   at clk 4 (33.332 ns, write 0x01c), first difference at clk 7 (58.331 ns) s_axil_rdata ref=00000003 new=00000000" $(CUT_BAD)/cut_write.good.log
+	! $(PYTHON) scripts/compare_traces.py run --cut-read 0 cut_write $(CUT_BAD)/ref $(CUT_BAD)/good > $(CUT_BAD)/cut_write.read.log
+	cat $(CUT_BAD)/cut_write.read.log
+	grep -q "FAIL  difference at clk 7 (58.331 ns) s_axil_rdata ref=00000003 new=00000000, before the cut at clk 10 (83.330 ns, read 0x000)" $(CUT_BAD)/cut_write.read.log
