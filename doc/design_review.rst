@@ -5,10 +5,13 @@ The plan was checked against the requirements before design work began, by worki
 concrete cases through it. Each row is a fault that a case showed, with its fix and the
 test or run that now covers it. Rows DR13 to DR16 come from a second reading of the plan.
 Rows DR17 to DR21 come from the review of the release 1.1 plan, which adds clock gating
-(*Camogli-EQ plan*, section Clock gating), and rows from DR22 on from a second reading of
-it against the RTL before the RTL was changed. Bench runs are named by their plusargs
-(``+test=NAME``) and listed in *Testbench runs*. Sign-off's bench and gate simulation
-groups passed at both levels in run 27, the ``make signoff`` that signs off the block.
+(*Camogli-EQ plan*, section Clock gating), and rows DR22 to DR34 from a second reading of
+it against the RTL before the RTL was changed. Rows DR35 to DR39 come from the review of
+the release 1.2 plan, which makes the status counters clear on write as an ECO on release
+1.1's routed top level (*Camogli-EQ plan*, section Counter clears). Bench runs are named
+by their plusargs (``+test=NAME``) and listed in *Testbench runs*. Sign-off's bench and
+gate simulation groups passed at both levels in run 27, the ``make signoff`` that signs
+off the block.
 
 .. list-table::
    :header-rows: 1
@@ -327,6 +330,62 @@ groups passed at both levels in run 27, the ``make signoff`` that signs off the 
      - ``CONTROL`` and ``SCHED`` share one ``do_write`` gate, and the small registers join
        their neighbours' groups. A gate needs a group of about 32 flip-flops or more.
      - the clock gate report (``make gate-report``), which counts each gate's sinks
+   * - DR35
+     - The plan put every new register on the nearest ``clk`` chain and on the ``clk``
+       tree. A clear on any strobe needs byte 3's strobe, which release 1.1 never stores,
+       so the new ``aclk`` register that holds it would be clocked by ``clk``. Equivalence
+       then fails on its clock, and its setup from a port with 8.3 ns of input delay has
+       0.03 ns. With an ``aclk`` clock but on a ``clk`` chain, the scan flush's count by
+       clock fails, and one flop more on a 957-flop chain breaks the chains' balance.
+     - high
+     - A counter is cleared by a write that enables byte 0 or byte 1, whose strobes
+       release 1.1 already holds, so no ``aclk`` register is added and byte 3's strobe
+       stays unread. Each new register joins its own clock's tree and chain. The new
+       ``clk`` register goes to the end of a 956-flop chain, and the plan gives the new
+       chain lengths.
+     - ``equiv`` and ``clocks`` in the ECO's sign-off; scan flush (``make scan-flush``)
+       on the ECO's database
+   * - DR36
+     - A read and a write of ``BURSTS_IN``, which holds 10, accepted at one ``aclk`` edge
+       A0. The read data is taken at A1, a burst counted at A1 makes 11, and a clear at
+       the next ``clk`` edge (A1 plus one ``clk`` period) makes 0, so the burst counted at
+       A1 is in neither figure.
+     - medium
+     - The clear acts at the second ``clk`` edge of ``do_write``, the ``aclk`` edge at
+       which the read data is registered. It is the decode of ``do_write`` and the held
+       address and strobes, ANDed with a new ``clk`` register (``clear_seen``) that held
+       the decode at the previous edge. The read returns 10 and the counter ends at 1.
+     - bench ``registers``, the read-and-clear trains (48 trains, each counter in 6
+       phases) checked against the model; with the clear moved to the first edge the
+       bench fails 42 of the 48 trains
+   * - DR37
+     - Only the counters' fan-in cones were to be copied into the layout. The enable of
+       ``u_counter_gate`` stayed the OR of the event flags, so with no traffic a clear
+       never pulsed ``counter_clk`` and a later read returned the old count. Equivalence
+       fails on all 128 counter bits.
+     - medium
+     - The counters' gate enable is part of the patch, ORed with the clear, and the ECO
+       stage's script names it.
+     - ``equiv`` in the ECO's sign-off; bench ``registers``, clears with no traffic (byte
+       0 only and byte 1 only, on each counter), on the RTL and on both netlists (gate
+       simulation)
+   * - DR38
+     - Copying whole cones replaces each counter's incrementer (about 31 cells removed
+       and 47 added a counter). That is about 624 changes before the decode, the gate
+       enable, the ``ID`` bit and any buffers, against a budget of 600.
+     - medium
+     - The layout is patched at the counters' D pins, with one gate a bit for the clear.
+       The budget is 400 cells added, removed or resized, repair buffers included.
+     - the frozen figures in the ECO's sign-off, as a goal
+   * - DR39
+     - The new netlist has no buffers, so the decoded clear drives at least 17 pins
+       against a maximum fanout of 8, and a new flop on a full leaf of the clock tree
+       makes 9 sinks. The ECO's steps had no repair, so ``electrical`` fails.
+     - medium
+     - The repair of release 1.1's ECO stage runs on sign-off's parasitics with the start
+       cells locked (``repair_design``, setup and hold repair) before the incremental
+       route. New flops join only leaves with fewer than 8 sinks.
+     - ``electrical`` and timing in the ECO's sign-off
 
 The same check recomputed and found sound the SRAM area (1.464 mm2), the first outline
 (3.95 mm2 at 4.99:1), the crossing of the strip (about 0.44 ns/mm buffered), the
@@ -334,6 +393,18 @@ throughput, the port budgets, and the context store (240 of 256 words), bank (51
 512) and traceback (170 of 256) capacities. The outline was later derived again from the
 synthesized netlists (4.78 mm2, run 01), and the partition's reset budget was moved from
 5 to 3.5 ns on the top's side (run 17).
+
+The review of release 1.2 found the rest of its plan sound. Write pulses are at least
+three ``aclk`` cycles apart, so consecutive writes to two counters each clear their own,
+and a clear and an event at one edge end at 1 once the gate is patched. A write with
+``wstrb`` 0 changes nothing, ``aresetn`` asserted in any cycle of a write clears the
+counter once or not at all, and ``rst_n`` released during a write does no harm. The
+``aclk`` to ``clk`` setup budget and the gate enable's timing hold, and nothing new reaches
+the crossings, the ``cmb_off`` and ``shift`` modes or the partition. The ``ID`` change
+touches one read data bit and leaves sign-off's list of allowed constant outputs true.
+The locked ``registers`` run reads the counters back as 0 after writing them, so it passes
+on both releases, and the comparison with release 1.1 may rightly stop at the first
+``ID`` read or counter write, after which the releases can differ.
 
 What has been run
 -----------------
@@ -356,6 +427,15 @@ check, all passing, and the release bars on its databases (run 43). Run 37, the 
 ``make signoff`` at 0425c0f, had missed flat timing on one input port's budget (-0.118 ns),
 from the partition's clock gate placed far from the partition (run 37's record). The enables in
 scan capture (DR31) are not tested.
+
+Rows DR35 to DR39 concern release 1.2. They are covered by the ECO's own sign-off on the
+database of the ECO stage (``make eq-clear``), by its bench and gate simulation on the
+patched RTL and netlists, and by the scan flush on its database. The cell counts of the
+ECO stage on release 1.1's signed-off database are in the plan (197 added, none removed,
+resized or moved). The ECO stage ran on run 42's top database in run 45, and the ECO's
+sign-off passed on it in runs 45 and 46 (``equiv``, ``clocks``, ``electrical``, ``slack`` and
+the frozen figures among its 31 groups), with the scan flush on its database in run 47. No
+``make signoff`` from a clean checkout has built release 1.2 yet.
 
 The clock script's SRAM lead report is not quoted in the records after run 10, so DR9's
 lead figures are still those of runs 08 and 10; hold at the SRAM inputs is met at

@@ -453,6 +453,26 @@ the clocks of register groups inside the block, so a group's registers are clock
 while it has work; nothing of that shows at the pins, since the cycle timing at the ports
 is release 1.0's on every case of the bench (``make compare-release``).
 
+Release 1.2
+-----------
+
+Release 1.2 lets software clear each status counter by writing it, and ``ID`` reads
+0xCA0E0102 (*Camogli-EQ interface*, section Registers). It is an ECO on release 1.1's
+routed top level, so the pins, supplies, taps, modes, budgets and the partition are release
+1.1's, and the cycle timing at the ports is release 1.1's up to the first read of ``ID`` or
+write to a counter (``make compare-eco``). One scan flop is added, at the end of chain 5,
+which grows from 956 to 957 flops. The chains are then 957, 956, 957, 956, 957, 957 and 956
+on ``clk`` (ports 0 to 6), 455 on ``aclk`` and 603, 603, 603 and 602 in the partition, and
+the longest still takes 957 shift cycles.
+
+``make eco-checks`` writes release 1.2's views to ``build/handoff_counter_clear``, from the
+ECO stage's database and the ECO's whole sign-off run. On run 42's top database (runs 45 to
+47), the views passed the model check with the same 742 arcs at each corner, and the drops
+and power moved by less than 0.1%: VDD 4.16 mV and VSS 4.11 mV at the top, 68.37 mW at the
+peak workload, 40.79 mW at one burst per 2,885 cycles and 12.63 mW with VDD_CMB off
+(typical corner, estimates). Release 1.2 has not yet been built in one ``make signoff``
+from a clean checkout, so release 1.1 stays the release that these notes describe.
+
 What was run
 ------------
 

@@ -5,6 +5,10 @@ This is what the block shows at its ports and registers. The arithmetic behind t
 soft bits is in the plan (see *Camogli-EQ plan*, section Datapath) and in the reference
 model, which is bit-exact. Everything here can be checked from the ports.
 
+Two releases are described. Release 1.2 has the ports, cycle timing and registers of
+release 1.1 with two exceptions: ``ID`` reads a new value, and a write to a status
+counter clears it (section Registers).
+
 Ports
 -----
 
@@ -149,71 +153,89 @@ Registers
 ---------
 
 The registers sit on ``aclk`` behind AXI4-Lite. Every response is OKAY. Addresses not in
-the table read as 0 and ignore writes. Writes honour ``wstrb`` byte by byte.
+the table read as 0 and ignore writes. Writes honour ``wstrb`` byte by byte. The last
+column gives what release 1.2 changes, and is blank where a register is the same in both
+releases.
 
 .. list-table::
    :header-rows: 1
-   :widths: 12 20 8 60
+   :widths: 11 18 7 46 18
 
    * - address
      - name
      - access
-     - fields (reset value)
+     - fields (reset value), release 1.1
+     - release 1.2
    * - 0x000
      - ``ID``
      - RO
      - 0xCA0E0100
+     - 0xCA0E0102
    * - 0x004
      - ``CONTROL``
      - RW
      - [0] enable (0), [1] cmb_power_request (0), [6:4] tsc (0), [11:8] soft_shift (2)
+     -
    * - 0x008
      - ``STATUS``
      - RO
      - [2:0] power state: 0 off, 1 powering up, 2 on, 3 powering down;
        [3] synchronized ``cmb_pwr_good``; [4] a combining command is in flight;
        [5] a burst is being received (from its first beat until its buffer is padded)
+     -
    * - 0x010
      - ``BURSTS_IN``
      - RO
      - bursts received
+     - cleared by a write
    * - 0x014
      - ``BURSTS_OUT``
      - RO
      - bursts sent, counted at their last beat
+     - cleared by a write
    * - 0x018
      - ``BLOCKS_COMBINED``
      - RO
      - combined blocks sent
+     - cleared by a write
    * - 0x01C
      - ``CMB_OFF_BURSTS``
      - RO
      - repetitions equalized alone because the combining domain was not on
+     - cleared by a write
    * - 0x020
      - ``INVALID_CONTEXT``
      - RO
      - repetitions equalized alone because their context was not valid or *r* >= *R*
+     - cleared by a write
    * - 0x024
      - ``DROPPED``
      - RO
      - bursts lost because an abrupt loss of power cut their combining command
+     - cleared by a write
    * - 0x028
      - ``OVERLONG``
      - RO
      - bursts of more than 170 beats
+     - cleared by a write
    * - 0x02C
      - ``ABRUPT_OFFS``
      - RO
      - falls of ``cmb_pwr_good`` while the domain was on or powering up
+     - cleared by a write
    * - 0x100 + 4 *c*
      - ``SCHED[c]``, *c* = 0 to 23
      - RW
      - [0] enable (0), [8:4] carrier (0), [15:12] repetitions minus one (0), [19:16] shift *s* (0)
+     -
 
 Counters are 16 bits wide, read with the upper half zero, wrap at 65,535, and are
-cleared by ``rst_n``. ``tsc`` selects the GSM training sequence code 0 to 7 and
-``soft_shift`` the soft-bit scaling. A change of either applies from the next burst
-that starts staging.
+cleared by ``rst_n``. In release 1.1 they are read only and writes to them are ignored.
+In release 1.2 a write to a counter also clears it, when the write enables byte 0 or
+byte 1 (the counter's field). The whole counter is cleared whatever the write data is,
+and a write that enables neither byte changes nothing. ``tsc`` selects the GSM training
+sequence code 0 to 7 and ``soft_shift`` the soft-bit scaling. A change of either applies
+from the next burst that starts staging.
 
 The AXI4-Lite slave takes the write address and the write data in either order or
 together, and one write and one read at a time. BVALID and RVALID stay high until
@@ -221,6 +243,15 @@ accepted. A read and a write of one register accepted in the same ``aclk`` cycle
 the value before the write. ``aresetn`` takes effect within two ``aclk`` cycles of its
 fall, and from then until two cycles after its rise the slave accepts nothing and all its
 valid outputs are low.
+
+A counter clear takes effect at the ``aclk`` edge at which BVALID rises for the write.
+That is also the edge at which the read data is taken for a read accepted in the same
+cycle as the write, so such a pair reads and restarts a counter in one step. For example,
+when ``BURSTS_IN`` holds 10 and a burst is counted at the edge of the clear, the read
+returns 10 and the counter then holds 1, so each burst is in the read or in the counter
+and none is in both. The slave accepts the pair in one cycle when AWVALID, WVALID and
+ARVALID are raised together while it is idle. A read followed by a separate write loses
+the events counted between the two. The other cases are in section Where requests meet.
 
 Power control
 -------------
@@ -324,8 +355,24 @@ Where requests meet
    * - power-good falls during a command
      - the command is cut, its burst dropped and counted; no unknown value leaves the
        partition because its outputs are clamped
-   * - a write and a counter increment in one cycle
-     - counters are read only; writes to them are ignored
+   * - a counter write and an event of the same counter at one ``clk`` edge
+     - In release 1.1 the write is ignored. In release 1.2 the clear acts first and the
+       event is counted after it, so the counter ends at 1, with no event lost and none
+       counted twice.
+   * - a read and a write of one counter accepted in the same ``aclk`` cycle (release
+       1.2)
+     - the read returns the count just before the clear. The clear acts at the ``clk``
+       edge at which the read data is taken, so the pair reads and restarts the counter
+       with no event lost or counted twice.
+   * - a counter read accepted in a later ``aclk`` cycle than the counter's write (release
+       1.2)
+     - the read returns the cleared value plus the events counted since the clear
+   * - writes to two different counters in consecutive write transactions (release 1.2)
+     - each write clears its own counter only
+   * - a counter write while ``rst_n`` or ``aresetn`` is low (release 1.2)
+     - ``rst_n`` clears every counter anyway. While ``aresetn`` is low the slave accepts
+       nothing, so no clear is made. A write accepted before ``aresetn`` falls clears its
+       counter or nothing, never another counter.
 
 What was run
 ------------
@@ -340,3 +387,13 @@ the RTL of both releases (``make compare-release``, run 42). Power control is al
 both levels' final netlists by the sequencing simulation of runs 27 and 42. Not run: scan
 capture (``test_mode`` 1, ``scan_en`` 0), which no bench or sign-off mode covers, and any
 bench on the hand-off views.
+
+Release 1.2 is checked by its own version of the testbench, whose register run
+(``+test=registers``) ends with the counter clears: the strobes that clear and those that
+do not, pairs of a read and a write in one cycle, trains of such pairs while
+each counter counts, and ``aresetn`` and ``rst_n`` swept over a counter write (*Testbench
+runs* of release 1.2, section Counter clears). Up to the first read of ``ID`` or write to
+a counter, every run must give release 1.1's value on every output port at every clock
+edge (``make compare-eco``, see *Camogli-EQ plan*, section Counter clears). Release 1.2's
+sign-off runs the bench on its RTL and on both netlists, and passes with it in run 46
+(``signoff run signoff/camogli_eq_eco.toml`` on the ECO stage's database of run 45).

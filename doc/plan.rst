@@ -565,6 +565,235 @@ gives a limit of 96.3 mW. The top's own power in standby must be at least 60% be
 release 1.0's. Every other limit of release 1.0 (timing, IR, electrical) still holds at
 both levels.
 
+Counter clears
+--------------
+
+Release 1.2 lets software clear the eight status counters by writing them. The site's
+firmware reads the counters once a frame and needs to restart them without a reset. In
+release 1.1 only ``rst_n`` clears them, and that also drops every burst in flight. In
+release 1.2 a write to a counter that enables byte 0 or byte 1 clears it, and ``ID`` reads
+0xCA0E0102 so that software can tell the releases apart. Nothing else changes at the ports
+or registers, and the combining partition is release 1.1's, byte for byte. The behaviour
+seen from the ports is in *Camogli-EQ interface*, sections Registers and Where requests
+meet.
+
+Release 1.2 is a functional ECO on release 1.1's routed top level, and release 1.1
+(b2c7ebc) is its reference. Release 1.1's RTL, testbench, constraints and flow scripts
+stay as they are, so ``make`` still rebuilds release 1.1's database. The change lives in
+``eco/counter_clear/`` as patches to the RTL, to the testbench (new ``ID``, four script
+opcodes and the new tests at the end of the ``registers`` run) and to the reference model
+and case generator, beside the ECO stage's script. ``scripts/eco_apply.sh`` applies the
+patches to copies of the sources in ``build/eco/counter_clear/src`` and generates the cases
+again there. The patched RTL is synthesized with release 1.1's settings (flow variant
+``counter_clear``), for equivalence and as the reference netlist of the layout patch.
+
+Clear timing
+~~~~~~~~~~~~
+
+The clear is decoded in ``eq_regs`` from ``do_write``, the held write address
+(``write_word``) and the held strobes of bytes 0 and 1, all of which release 1.1 already
+has. The decode is ``counter_clear[7:0]``, with ``BURSTS_IN`` in bit 0. Byte 0 and byte 1
+are the counter's field. Release 1.1 does not store byte 3's strobe, because no register
+has a field there, so a rule on any strobe would need a new ``aclk`` register for it.
+Byte 3's strobe stays unread, and no port changes its load.
+
+``do_write`` is high for one ``aclk`` cycle, which spans two ``clk`` edges. The counters
+stay in ``eq_scheduler`` on ``clk`` and clear at the second of these edges only. That is the
+``aclk`` edge at which the register file registers the write's response and the read data
+of a read accepted in the same cycle. The second edge is found with one new ungated ``clk``
+register, ``clear_seen``, which holds "any counter write" from the edge before. A counter
+clears where its decode and ``clear_seen`` are both high, and an event at the same edge is
+added to the cleared value::
+
+   clear_seen <= |counter_clear;                      // clk, ungated
+   clear_now   = counter_clear & {8{clear_seen}};
+   bursts_in  <= (clear_now[0] ? 16'd0 : bursts_in) + 16'(add_bursts_in);
+
+As an example, let ``BURSTS_IN`` hold 10 and let a read and a write of it be accepted at
+``aclk`` edge A0. ``do_write`` and the read's ``ar_held`` are high until the next ``aclk``
+edge A1. At the ``clk`` edge between them (A0 plus 8.333 ns) ``clear_seen`` loads 1. At A1
+the read data register takes 10 and ``BURSTS_IN`` loads 0 plus its event flag, so a burst
+counted at A1 leaves the counter at 1. Each burst is then in the read or in the counter,
+and none is in both.
+
+A clear at either neighbouring edge loses counts. At the first edge it comes before the
+read data is taken, so the read of a pair would return only what was counted since the
+clear. One ``clk`` edge after A1, where a registered decode would put it, it comes too
+late. A burst counted at A1 makes 11, the read has taken 10, and the clear then throws the
+11th burst away.
+
+The counters' clock gate ``u_counter_gate`` must open for a clear as well as for an
+event, so in release 1.2 its enable is the OR of the eight ``add_*`` flags and of
+``clear_now`` (release 1.1's enable is in the section Clock gating). Without it, a clear
+with no traffic would never pulse the counters' clock, and a later read would return
+the old count. ``clear_now`` is high from the middle ``clk`` edge to A1, while the gate
+latches the enable for A1.
+
+The decode starts at ``aclk`` registers and ends at ``clear_seen``, the counters and the
+gate enable. These are ordinary synchronous paths from ``aclk`` to ``clk``, which the
+constraints time as one ``clk`` period like every path between the two clocks (section
+Clocks and resets), so they need no exception.
+
+Registers, clock tree and scan
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``clear_seen`` is the only new register, and no ``aclk`` register is added. A new register
+is clocked from its own clock's tree and put on a scan chain of the same clock. It may
+join only a tree leaf with fewer than 8 sinks, so that the leaf stays within the fanout
+limit. ``clear_seen`` is placed among the
+counters' event registers, takes its reset from one of their reset nets, and joins a leaf
+of the ungated ``clk`` tree that had 4 sinks (5 with it). On scan it ends chain 5, which
+had 956 flops, so the chains stay within one flop of each other.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 12 26 40
+
+   * - chains
+     - clock
+     - release 1.1
+     - release 1.2
+   * - 0 to 6, top level
+     - ``clk``
+     - 956 or 957
+     - 957, 956, 957, 956, 957, 957, 956
+   * - 7, top level
+     - ``aclk``
+     - 455
+     - 455
+   * - 8 to 11, partition
+     - ``clk``
+     - 602 or 603
+     - 603, 603, 603, 602
+
+The longest chain still takes 957 shift cycles.
+
+Layout patch
+~~~~~~~~~~~~
+
+The ECO stage (``make eq-clear``, ``eco/counter_clear/eco.tcl``) starts from the top
+database that release 1.1 signs off, after both rounds of its own ECO stage (see
+*Camogli-EQ floorplan*, section ECO stage). It patches the layout at the pins that change
+rather than copying whole cones of the new netlist. A copied cone would replace each
+counter's incrementer, removing about 31 cells and adding 47 for each counter, which is
+about 624 changes before the decode, the gate enable, the ``ID`` bit and any buffers.
+Patched at the pins, each counter flip-flop keeps its incrementer and gets one gate ahead
+of its D pin. When a counter is cleared, its next value is its event flag, so bit 0 takes
+the event and bits 1 to 15 take 0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 10 60
+
+   * - part
+     - cells
+     - what it is
+   * - counter bits
+     - 128
+     - for bits 1 to 15 an AND2 of the old D and the counter's active-low clear, for bit 0 a
+       MUX2 that takes the event flag while the counter is cleared
+   * - active-low clears
+     - 8
+     - a NAND2 of each counter's decode and ``clear_seen``
+   * - clear decode
+     - 21
+     - from ``aw_held``, ``w_held``, ``write_word`` and the strobes of bytes 0 and 1
+   * - ``clear_seen``
+     - 1
+     - a scan flip-flop on the ungated ``clk`` tree
+   * - gate enable
+     - 2
+     - an AND2 and an OR2 ahead of the GATE pin of ``u_counter_gate``
+   * - ``ID`` bit
+     - 5
+     - sets read data bit 1 for word 0, from ``read_word`` and ``ar_held``
+   * - fanout buffers
+     - 5
+     - carry the new loads of start nets that the patch loads past 8
+   * - ``repair_design``
+     - 20
+     - buffers on the decode's fanout
+   * - hold repair
+     - 7
+     - buffers
+   * - total
+     - 197
+     -
+
+Every new cell is placed at the middle of the cells it connects and legalized with every
+start cell locked. Fill comes out before the patch is placed and is placed again after
+routing. Fill cells are not start cells for the frozen check.
+
+The repair then runs on sign-off's extraction of release 1.1's database, with every start
+cell locked and every start net marked don't-touch, so only the patch's own nets and cells
+change. ``repair_design`` buffers the decode's fanout, setup repair sizes new cells only
+(no buffering), and hold repair adds buffers with a 0.05 ns margin. After a second
+legalization the stage stops if any start cell has changed its size or place. Global and
+detailed routing then run incrementally on the nets whose pins changed, followed by the
+antenna check and repair, the fill, and the flow's final report and GDS.
+
+The cell counts in the table are those of the ECO stage on release 1.1's signed-off
+database: 197 cells added, 0 removed, 0 resized and 0 start cells moved.
+
+Sign-off and budget
+~~~~~~~~~~~~~~~~~~~
+
+The ECO has its own sign-off configuration, ``signoff/camogli_eq_eco.toml``. It includes
+the locked limits and the shared settings of release 1.1's top, and adds the following:
+
+- A frozen section. The start is release 1.1's signed-off top database, and the ports,
+  pins, pin order, outline, placement and clock tree must be kept. The one exception is
+  ``clear_seen``, a new sink of the ``clk`` tree.
+- Equivalence against the patched RTL as synthesized with release 1.1's settings.
+- The patched testbench, and coverage and mutants on the patched RTL.
+- The release's goals (power at most 96.3 mW, die area, bench cycles) and two of the
+  ECO's own. At most 400 cells may be added, removed or resized, repair buffers included,
+  and no start cell may move.
+
+The patch is 170 cells before repair, so the budget of 400 leaves room for the repair's
+buffers, while copying the cones (about 624 changes) would not fit. The hand-off views
+and every project check of release 1.1 also run on the ECO's database (``make
+eco-checks``). On run 42's top database, the ECO's sign-off passes (run 46).
+
+Comparison with release 1.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make compare-eco`` runs every case of the top-level testbench on release 1.1's RTL with
+release 1.1's bench and cases, and on the patched RTL with the patched bench and cases. It
+compares every output port at every clock edge up to and including the edge that accepts
+the run's first read of ``ID`` or write to a counter, and allows differences after that
+edge. Its failing case (``make compare-eco-bad``) is a clear that any register write sets,
+which must differ before the cut.
+
+In the current bench the first such access of every run that has one is a read of ``ID``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - run
+     - compared up to
+   * - ``resets``
+     - ``clk`` edge 40,787
+   * - ``reset_length``, seed 1
+     - ``clk`` edge 13,395
+   * - ``reset_length``, seed 2
+     - ``clk`` edge 15,545
+   * - ``registers``
+     - ``clk`` edge 29
+   * - the other 8 runs
+     - the end, with no read of ``ID`` or counter write
+
+Release 1.1's part of the ``registers`` run writes every counter and reads it back as 0,
+before any traffic, so it passes on both releases. The counter clears come after
+it, at the end of the run, and are checked against the reference model only.
+
+Two things are left open. No current run reaches the write half of the cut, because each
+run's first access of the two kinds is a read of ``ID``, so the comparison has never cut at
+a counter write in a bench run. The write half is tested on hand-made traces (``make
+compare-cut-bad``). Scan capture of the new logic is not tested, as for the rest of the
+block.
+
 Scan
 ----
 
@@ -646,6 +875,11 @@ every clock edge on the RTL of both releases (``make compare-release``), which
 Release 1.1 signs off in run 42 (``make signoff`` at b2c7ebc), at 68.35 mW at the peak
 workload against release 1.0's 113.25 mW (typical corner, estimates).
 
+Release 1.2 changes the function of the register file and the scheduler's counters
+(section Counter clears). Its RTL change is kept as a patch on release 1.1's RTL and is
+put into release 1.1's routed top level by an ECO stage, so the outline, the ports, the
+placement and the clock tree stay release 1.1's, and the partition is not touched.
+
 What was run
 ------------
 
@@ -655,3 +889,9 @@ run 27. The throughput figure at the peak workload is run 27's. The throughput w
 burst equalized (1,858 cycles) comes from the bench at 3c76bdd and was not measured again.
 The unit sizes in the section Size are those of run 01's synthesis, not of the final
 netlists.
+
+For release 1.2, the cell counts and the comparison's cut edges in the section Counter
+clears are those of the ECO stage on release 1.1's signed-off database and of ``make
+compare-eco``, run on run 42's top database (runs 45 and 46). The ECO's sign-off passes
+there (run 46), and the project checks on its database are run 47. No ``make signoff``
+from a clean checkout has built release 1.2 yet.

@@ -386,3 +386,48 @@ global routing's total, DRC the detailed router's count, area the standard cell 
      - 
      - 
      - 
+   * - `44 <44_eco_stage.rst>`_ release 1.2 ECO stage on run 42's top database, first version
+     - 2026-12-26
+     - ECO stage to GDS; ECO sign-off FAIL (placement and LVS on fill placed twice, record), 29 groups pass
+     - +0.129 (sign-off)
+     - 0
+     - 0.049 (sign-off)
+     - 
+     - 0
+     - 1,065,116 top
+   * - `45 <45_eco_signoff.rst>`_ release 1.2 ECO stage again, fill placed anew (e529e64)
+     - 2026-12-26
+     - ECO stage to GDS, 197 cells added, none moved; ``camogli_eq_eco`` SIGNOFF PASS (31 groups); ``make compare-eco`` PASS
+     - +0.129 (sign-off)
+     - 0
+     - 0.049 (sign-off)
+     - 
+     - 0
+     - 1,065,116 top
+   * - `46 <46_eco_signoff_rtl.rst>`_ ECO sign-off after the RTL patch's strobe change (43f3608)
+     - 2026-12-26
+     - ``camogli_eq_eco`` SIGNOFF PASS (31 groups), recorded; CI 15 of 15 at f84c8a4
+     - +0.129 (sign-off)
+     - 0
+     - 0.049 (sign-off)
+     - 
+     - 
+     - 1,065,116 top
+   * - `47 <47_eco_checks.rst>`_ ``make eco-checks`` on run 45's database
+     - 2026-12-26
+     - ECO CHECKS PASS, 20 of 20; flat timing +0.129 / +0.049
+     - +0.129 (flat)
+     - 0
+     - 0.049 (flat)
+     - 
+     - 
+     - 
+   * - `48 <48_eco_release_bars.rst>`_ ``signoff run --release`` on the ECO of run 45
+     - 2026-12-26
+     - ``camogli_eq_eco`` SIGNOFF PASS (32 groups), record matched
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 

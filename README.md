@@ -10,6 +10,32 @@ the site turns off when no extended-coverage device is scheduled.
 
 ![layout of both levels, run 42 (release 1.1)](runs/layout.png)
 
+## Release 1.2 (in progress)
+
+Release 1.2 makes a write to a status counter clear it (a write that enables byte 0 or
+byte 1 of `BURSTS_IN` to `ABRUPT_OFFS`), and `ID` reads 0xCA0E0102 (*Camogli-EQ plan*,
+section Counter clears; *Camogli-EQ interface*, section Registers). It is a functional ECO
+on release 1.1's signed-off top level: release 1.1's RTL, bench, constraints and flow
+scripts stay as they are, the change lives as patches in `eco/counter_clear/`, and the ECO
+stage (`make eq-clear`) patches the top's routed database at the changed pins. The
+partition is release 1.1's, byte for byte.
+
+| item | result | run |
+|---|---|---|
+| ECO stage on run 42's top database (`make eq-clear`) | 197 cells added (165 patch, 32 repair buffers), 0 removed, resized or moved, against at most 400; routed with no violation | 45 (e529e64) |
+| `signoff run signoff/camogli_eq_eco.toml` | **SIGNOFF PASS**, 31 groups (frozen, equivalence with the patched RTL's synthesis, the patched bench with its coverage and mutants, and the goals among them); setup +0.129 ns, hold +0.049 ns, 68.37 mW | 46 (43f3608) |
+| comparison with release 1.1 (`make compare-eco`) | 8 runs the same throughout, 4 the same up to their first `ID` read; `compare-eco-bad` and `compare-cut-bad` fail as intended | 46 (CI at f84c8a4) |
+| project checks on the ECO's database (`make eco-checks`) | 20 of 20 pass: hand-off views, flat timing (+0.129 / +0.049 ns), scan flush (chain 5 now 957 flops), sequencing and reset X simulation, model check, gate report, power windows (rate 26.41 + 14.38 mW, standby 12.63 mW), strict antennas, TopMetal2, and each failing case | 47 |
+| release bars (`signoff run --release`) on the ECO | **SIGNOFF PASS**, 32 groups, record matched (the partition's are run 43's) | 48 |
+
+Open: release 1.2 has not yet been built in one `make signoff` from a clean checkout at one
+commit, which builds release 1.1 and then the ECO stage; runs 44 to 48 start from run 42's
+databases in a copy of its build folder. Until that run passes, release 1.1 stays the
+release. The new cells lie among the register file and the counters
+(`runs/eco_cells.png`, run 45):
+
+![the ECO's new cells over the die, run 45](runs/eco_cells.png)
+
 ## Release 1.1
 
 Release 1.1 is commit b2c7ebc, and it is the release. It gates the clocks of register
@@ -20,8 +46,10 @@ release 1.0, both levels from the RTL to GDS through their ECO stages, the whole
 run of each level, the hand-off views and every project check. Both levels give
 **SIGNOFF PASS**, the top with its power goal met, every project check passes, and
 `signoff run --release` passes at both levels on run 42's databases (run 43).
-`runs/signoff.csv` is run 42's, as `signoff run --record` wrote it. The commits after
-b2c7ebc change documents, run records and pictures only, nothing that the flow reads.
+`runs/signoff.csv` holds run 42's figures for both levels, as `signoff run --record` wrote
+them, and run 45's for release 1.2's ECO. The commits after b2c7ebc add release 1.2 beside
+release 1.1. Release 1.1's RTL, bench, constraints and flow scripts are unchanged, and its
+sign-off settings moved to `signoff/camogli_eq.common.toml` unchanged.
 
 | level | `signoff` verdict (run 42) | release bars (run 43) |
 |---|---|---|
@@ -105,6 +133,10 @@ Release 1.1 (b2c7ebc) is the release. Its RTL changes release 1.0's, frozen at c
 signoff` (run 42) with every project check passing, and its release bars pass (run 43).
 `signoff/pending` is empty.
 
+Release 1.2 (counters that clear on write, an ECO on release 1.1's top level) signs off on
+run 42's top database, with every project check passing on it (runs 45 to 48), but has not
+yet been built in one `make signoff` from a clean checkout.
+
 Closed for both releases: specification (with the clock gating of release 1.1), reference
 model, RTL of every unit, the top-level testbench (12 runs, the workload at the
 specification's peak) and the cycle-by-cycle comparison of release 1.1 with release 1.0,
@@ -146,7 +178,20 @@ Open:
 - enables of the clock gates are never exercised in scan capture, since `test_mode` opens
   every gate (review row DR31);
 - the throughput with every burst equalized (1,858 cycles) comes from the bench at 3c76bdd
-  and was not measured again.
+  and was not measured again;
+- `make unit` stops at the `eq_control` unit bench, whose file list lacks `eq_clock_gate`
+  since release 1.1 (`tb/unit/eq_control.mk`), so release 1.1's unit benches have not all
+  run since then; `tb/` stays release 1.1's while release 1.2 is an ECO on it;
+- release 1.2: the comparison with release 1.1 has never cut at a counter write in a bench
+  run, since every run's first such access is an `ID` read (the write cut is tested on
+  hand-made traces, `make compare-cut-bad`); the new tests see a clear and an event
+  at one edge only through the spacing of read-and-clear pairs that the bench enforces,
+  sweep `aresetn` and `rst_n` over writes of `BURSTS_IN` and `BURSTS_OUT` only, and cannot
+  confirm through `STATUS` that a combining command was running when a `DROPPED` train cut
+  it; no mutant of sign-off's draws has fallen in the new logic, and hand-made faults stand
+  in (*Testbench runs* of release 1.2, section Counter clears);
+- release 1.2's ECO stage repeats the incremental-route steps of release 1.1's
+  (`flow/eco.tcl`), which stays as it is so that release 1.1 rebuilds unchanged.
 
 ## Using it
 
@@ -158,11 +203,11 @@ matplotlib`).
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: bench, coverage and mutants at both levels, the release comparison, the flow through the top's global placement, early sign-off and the floorplan checks (`.ci/run` calls it) |
+| `make ci` | the test command: bench, coverage and mutants at both levels and on release 1.2's patched sources, the comparisons with release 1.0 and of release 1.2 with release 1.1, the flow through the top's global placement, early sign-off and the floorplan checks (`.ci/run` calls it) |
 | `make bench` | the top-level testbench, every run |
 | `make unit` | the unit benches |
 | `make cases` | regenerates `tests/cases/` from the reference model |
-| `make signoff` | the release comparison, both levels from RTL to GDS through two ECO rounds each, the whole sign-off run of each level (recorded in `runs/signoff.csv`), the hand-off views and the project's checks, the power windows and the gate report among them; about 2 h 30 min on 8 cores for release 1.0 (run 27), 3 h 21 min for release 1.1 (run 42) |
+| `make signoff` | the release comparisons, both levels from RTL to GDS through two ECO rounds each, the whole sign-off run of each level (recorded in `runs/signoff.csv`), the hand-off views and the project's checks, the power windows and the gate report among them; then release 1.2's ECO stage, its sign-off and the same checks on it; about 2 h 30 min on 8 cores for release 1.0 (run 27), 3 h 21 min for release 1.1 (run 42) |
 | `make cmb-final`, `make eq-final` | the partition, then the top, to GDS; `cmb-eco`, `eq-eco` then repair on sign-off's extraction |
 | `make handoff` | the hand-off views in `build/handoff` with a `MANIFEST`, the top's Liberty timed flat on both levels (`scripts/flat_views.tcl`) |
 | `make model-check` | the top's Liberty views against flat timing of both levels on sign-off's netlists and SPEF, arc by arc at each corner |
@@ -172,13 +217,18 @@ matplotlib`).
 | `make signoff-early` | `signoff run --early` on both levels |
 | `make project-checks` | reset X simulation, sequencing simulation, flat timing, scan flush, UPF |
 | `make compare-release` | the bench on the working tree's RTL against release 1.0's (`COMPARE_REFERENCE`), every port at every clock edge of all 12 runs (`tb/runs.md`) |
+| `make eco-sources`, `make eco-bench` | release 1.2's patched RTL, bench, model and cases in `build/eco/counter_clear` (`scripts/eco_apply.sh`), and its bench there |
+| `make eco-synth`, `make eq-clear` | the patched RTL synthesized with release 1.1's settings, and the ECO stage on the top's signed-off database (flow variant `counter_clear`) |
+| `make compare-eco` | release 1.2's bench and RTL against release 1.1's, every port at every clock edge up to each run's first `ID` read or counter write |
+| `make eco-checks` | every project check on the ECO's database, its sign-off run and its patched sources |
+| `make eco-picture` | the ECO's new cells over the die (`runs/eco_cells.png`) |
 | `make pictures` | the layout picture and IR maps in `runs/` |
 | `make power-windows` | power at the specified burst rate and in standby on the final netlists (`POWER_BUILD` names another build folder), beside sign-off's peak, by level, unit and kind |
 
 Each check has a `-bad` target that shows it failing on a bad input (`seq-sim-bad`,
 `flat-timing-bad`, `handoff-bad`, `upf-check-bad`, `model-check-bad`, `antenna-strict-bad`,
 `topmetal2-check-bad`, `pictures-bad`, `check-floorplan-bad`, `gate-report-bad`,
-`compare-release-bad`, `power-windows-bad`).
+`compare-release-bad`, `compare-eco-bad`, `compare-cut-bad`, `power-windows-bad`).
 
 The specification is `doc/plan.rst`, with the ports and registers in `doc/interface.rst`,
 the floorplan in `doc/floorplan.rst`, the review table in `doc/design_review.rst` and the
