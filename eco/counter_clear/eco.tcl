@@ -176,7 +176,6 @@ set seen_net [new_net u_scheduler/clear_seen]
 set seen [new_cell "u_scheduler/clear_seen\$_DFF_PN0_" sg13g2_sdfrbpq_1 [list D $any_clear Q $seen_net]]
 
 # Counter bits: bit 0 takes the event when cleared, the others 0
-set clear_n {}
 for {set c 0} {$c < 8} {incr c} {
   set counter [lindex $counters $c]
   set clear [gate eco_clear_n_$c sg13g2_nand2_1 [list A [lindex $decode $c] B $seen_net]]
