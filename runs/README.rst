@@ -431,3 +431,12 @@ global routing's total, DRC the detailed router's count, area the standard cell 
      - 
      - 
      - 
+   * - `49 <49_eq_clear_repeat.rst>`_ ``make eq-clear`` at 43e4462 on run 42's top database
+     - 2026-12-26
+     - ECO stage to GDS; database byte for byte run 45's
+     - +0.129 (stage)
+     - 0
+     - 0.050 (stage)
+     - 
+     - 0
+     - 

@@ -22,14 +22,14 @@ partition is release 1.1's, byte for byte.
 
 | item | result | run |
 |---|---|---|
-| ECO stage on run 42's top database (`make eq-clear`) | 197 cells added (165 patch, 32 repair buffers), 0 removed, resized or moved, against at most 400; routed with no violation | 45 (e529e64) |
+| ECO stage on run 42's top database (`make eq-clear`) | 197 cells added (165 patch, 32 repair buffers), 0 removed, resized or moved, against at most 400; routed with no violation; `make eq-clear` at 43e4462 gave the same database byte for byte (run 49) | 45 (e529e64), 49 |
 | `signoff run signoff/camogli_eq_eco.toml` | **SIGNOFF PASS**, 31 groups (frozen, equivalence with the patched RTL's synthesis, the patched bench with its coverage and mutants, and the goals among them); setup +0.129 ns, hold +0.049 ns, 68.37 mW | 46 (43f3608) |
 | comparison with release 1.1 (`make compare-eco`) | 8 runs the same throughout, 4 the same up to their first `ID` read; `compare-eco-bad` and `compare-cut-bad` fail as intended | 46 (CI at f84c8a4) |
 | project checks on the ECO's database (`make eco-checks`) | 20 of 20 pass: hand-off views, flat timing (+0.129 / +0.049 ns), scan flush (chain 5 now 957 flops), sequencing and reset X simulation, model check, gate report, power windows (rate 26.41 + 14.38 mW, standby 12.63 mW), strict antennas, TopMetal2, and each failing case | 47 |
 | release bars (`signoff run --release`) on the ECO | **SIGNOFF PASS**, 32 groups, record matched (the partition's are run 43's) | 48 |
 
 Open: release 1.2 has not yet been built in one `make signoff` from a clean checkout at one
-commit, which builds release 1.1 and then the ECO stage; runs 44 to 48 start from run 42's
+commit, which builds release 1.1 and then the ECO stage; runs 44 to 49 start from run 42's
 databases in a copy of its build folder. Until that run passes, release 1.1 stays the
 release. The new cells lie among the register file and the counters
 (`runs/eco_cells.png`, run 45):
