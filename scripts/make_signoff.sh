@@ -1,8 +1,8 @@
 #!/bin/bash
 # make signoff: the RTL against release 1.0's, both levels from RTL to GDS through two rounds of the
-# ECO stage, the whole sign-off run of each level (recorded in runs/signoff.csv), the
-# hand-off views and the project's own checks; then release 1.2's functional ECO on the top's
-# signed-off database, its sign-off run and the same checks on it. A flow stage that fails stops the run; a sign-off
+# ECO stage, the whole sign-off run of each level (recorded in runs/signoff.csv), the hand-off views
+# and the project's own checks; then release 1.2's functional ECO on the top's signed-off database,
+# its sign-off run and the same checks on it. A flow stage that fails stops the run; a sign-off
 # verdict or a check that fails is counted, and the rest goes on. The partition's sign-off runs while
 # the top is built. Ends with the verdicts and a count.
 set -u
