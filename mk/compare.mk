@@ -1,44 +1,36 @@
-# Release comparison: port traces of the working tree's RTL against a reference commit's
+# Release comparison: port traces of the working tree against release 1.1, each side with its own
+# bench and cases. A run must agree up to and including the edge that accepts its first read of ID
+# (word address 0) or write to a counter (words 4 to 11), and may differ after it. A run that only
+# the working tree's bench has is judged by that bench alone.
+COMPARE_REFERENCE ?= b2c7ebc
+COMPARE_CUT = --cut-read 0 --cut-write 4-11
+compare_release = OWN_BENCH=1 REFERENCE=$(COMPARE_REFERENCE) CUT="$(COMPARE_CUT)" sh scripts/compare_releases.sh
 
-COMPARE_REFERENCE ?= a5ce133
-
-.PHONY: compare-release compare-release-bad
+.PHONY: compare-release compare-release-bad compare-clear-bad compare-cut-bad
 compare-release:
-	REFERENCE=$(COMPARE_REFERENCE) sh scripts/compare_releases.sh
+	$(compare_release)
 
 # the comparison must fail on the traceback gate opening one clk edge late
 compare-release-bad:
 	mkdir -p build/compare
-	! REFERENCE=$(COMPARE_REFERENCE) PATCH=tests/cases/compare_late.sed sh scripts/compare_releases.sh > build/compare/bad.log 2>&1
+	! PATCH=tests/cases/compare_late.sed $(compare_release) > build/compare/bad.log 2>&1
 	cat build/compare/bad.log
 	grep -q "^RELEASE COMPARE FAIL" build/compare/bad.log
 	grep -m1 " DIFFER at " build/compare/bad.log
 
-# ECO comparison: release 1.1 against the ECO's patched copy, each with its own bench and cases. A
-# run must agree up to and including the edge that accepts its first read of ID (word address 0) or
-# write address of a counter (words 4 to 11), and may differ after it.
-COMPARE_ECO ?= counter_clear
-COMPARE_ECO_REFERENCE ?= b2c7ebc
-COMPARE_ECO_CUT = --cut-read 0 --cut-write 4-11
-compare_eco = ECO=$(COMPARE_ECO) REFERENCE=$(COMPARE_ECO_REFERENCE) CUT="$(COMPARE_ECO_CUT)" sh scripts/compare_releases.sh
-
-.PHONY: compare-eco compare-eco-bad compare-cut-bad
-compare-eco:
-	$(compare_eco)
-
 # the comparison must fail on a clear that any register write sets, before the run's cut
-compare-eco-bad:
-	mkdir -p build/compare_eco
-	! PATCH=tests/cases/compare_eco_early.sed $(compare_eco) > build/compare_eco/bad.log 2>&1
-	cat build/compare_eco/bad.log
-	grep -q "^ECO COMPARE FAIL" build/compare_eco/bad.log
-	grep -m1 " FAIL  difference at clk .* before the cut at clk " build/compare_eco/bad.log
+compare-clear-bad:
+	mkdir -p build/compare
+	! PATCH=tests/cases/compare_clear_early.sed $(compare_release) > build/compare/clear_bad.log 2>&1
+	cat build/compare/clear_bad.log
+	grep -q "^RELEASE COMPARE FAIL" build/compare/clear_bad.log
+	grep -m1 " FAIL  difference at clk .* before the cut at clk " build/compare/clear_bad.log
 
 # The cut alone on hand-made pairs of traces, each new one differing one edge (line 6) before
 # the first access of the cut and passing once that edge is put back: compare_cut before an ID
 # read, compare_cut_write before a counter write with an ID read after it. Without the write half
 # the second pair's cut falls at that ID read, after the difference.
-CUT_BAD = build/compare_eco/cut
+CUT_BAD = build/compare/cut
 
 # ref, new and good traces of one pair, with passing bench logs, and both verdicts
 define compare_cut
@@ -46,8 +38,8 @@ cp tests/cases/compare_$(1).ref.trace $(CUT_BAD)/ref/$(1).trace
 cp tests/cases/compare_$(1).new.trace $(CUT_BAD)/new/$(1).trace
 { head -n 5 $(CUT_BAD)/new/$(1).trace; sed -n 6p $(CUT_BAD)/ref/$(1).trace; tail -n +7 $(CUT_BAD)/new/$(1).trace; } > $(CUT_BAD)/good/$(1).trace
 for side in ref new good; do printf 'BENCH PASS\n- camogli_eq_tb.sv:1: Verilog $$finish\n' > $(CUT_BAD)/$$side/$(1).log; done
-! $(PYTHON) scripts/compare_traces.py run $(COMPARE_ECO_CUT) $(1) $(CUT_BAD)/ref $(CUT_BAD)/new > $(CUT_BAD)/$(1).bad.log
-$(PYTHON) scripts/compare_traces.py run $(COMPARE_ECO_CUT) $(1) $(CUT_BAD)/ref $(CUT_BAD)/good > $(CUT_BAD)/$(1).good.log
+! $(PYTHON) scripts/compare_traces.py run $(COMPARE_CUT) $(1) $(CUT_BAD)/ref $(CUT_BAD)/new > $(CUT_BAD)/$(1).bad.log
+$(PYTHON) scripts/compare_traces.py run $(COMPARE_CUT) $(1) $(CUT_BAD)/ref $(CUT_BAD)/good > $(CUT_BAD)/$(1).good.log
 cat $(CUT_BAD)/$(1).bad.log $(CUT_BAD)/$(1).good.log
 endef
 

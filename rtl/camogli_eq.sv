@@ -134,6 +134,7 @@ module camogli_eq #(
   logic [15:0]      dropped;
   logic [15:0]      overlong;
   logic [15:0]      abrupt_offs;
+  logic [7:0]       counter_clear;
 
   eq_regs u_regs (
     .aclk(aclk),
@@ -176,7 +177,8 @@ module camogli_eq #(
     .invalid_context(invalid_context),
     .dropped(dropped),
     .overlong(overlong),
-    .abrupt_offs(abrupt_offs)
+    .abrupt_offs(abrupt_offs),
+    .counter_clear(counter_clear)
   );
 
   // power sequencer
@@ -272,7 +274,8 @@ module camogli_eq #(
     .invalid_context(invalid_context),
     .dropped(dropped),
     .overlong(overlong),
-    .abrupt_offs(abrupt_offs)
+    .abrupt_offs(abrupt_offs),
+    .counter_clear(counter_clear)
   );
 
   // burst buffers, clients 0 ingress, 1 staging, 2 link, 3 mac

@@ -1,13 +1,16 @@
 #!/bin/sh
 # Port-level comparison of two builds of the top-level bench over every run of design.json's
 # bench.plusargs, with tb/port_trace.sv bound into both: the working tree's RTL against a reference
-# commit's, or an ECO's patched copy (scripts/eco_apply.sh) against the reference's own sources
+# commit's, or an ECO's patched copy (scripts/eco_apply.sh) against the reference's own sources.
+# OWN_BENCH=1 builds each side with its own bench and cases, as an ECO does.
 set -u
 cd "$(dirname "$0")/.."
 ROOT=$(pwd)
 
 REFERENCE=${REFERENCE:-a5ce133}
 ECO=${ECO:-}
+OWN_BENCH=${OWN_BENCH:-}
+[ -n "$ECO" ] && OWN_BENCH=1
 PATCH=${PATCH:-}
 CUT=${CUT:-}
 PERIOD_NS=8.333
@@ -55,7 +58,7 @@ git show "$commit:design.json" > $WORK/ref/src/design.json || fail "no design.js
 files=$(design_list $WORK/ref/src/design.json files) && [ -n "$files" ] || fail "no file list in $REFERENCE's design.json"
 inc=$(design_list $WORK/ref/src/design.json inc) || fail "no include list in $REFERENCE's design.json"
 bench_sources=
-if [ -n "$ECO" ]; then
+if [ -n "$OWN_BENCH" ]; then
   for key in bench.files bench.inc bench.data; do
     bench_sources="$bench_sources $(design_list $WORK/ref/src/design.json $key)" || fail "no $key in $REFERENCE's design.json"
   done
@@ -95,10 +98,14 @@ fi
 python3 scripts/compare_traces.py ports $WORK/ref/src $NEW/src tb/port_trace.sv || fail "port lists differ"
 
 # A release comparison builds both sides with the working tree's bench, so that the RTL is all that
-# differs. An ECO's bench may expect the ECO's changes, so each side takes its own bench and cases.
+# differs. A bench that expects a functional change cannot run the reference, so then each side takes
+# its own bench and cases.
 if [ -n "$ECO" ]; then
   REF_BENCH=$WORK/ref/src
   NEW_BENCH=$NEW/src
+elif [ -n "$OWN_BENCH" ]; then
+  REF_BENCH=$WORK/ref/src
+  NEW_BENCH=.
 else
   REF_BENCH=.
   NEW_BENCH=.

@@ -6,7 +6,9 @@ bit-exact against the model, in order. Counters are read back and compared with 
 after each step. Where timing is free to decide the outcome (a power change or a schedule
 write racing a block), the model lists every allowed outcome and the run must match one of
 them. Each run takes `+period_ns`; `aclk` runs at twice that period with aligned rising
-edges. `tb/run_bench.sh` builds the bench once and runs the list below.
+edges. `tb/run_bench.sh` builds the bench once and runs the list below. Built from a full path, as
+sign-off builds it, the bench reads the cases beside its own `tb/`, so that an ECO's patched
+copy plays its own cases although sign-off runs it from the project's root.
 
 | run | what it covers | design review |
 |---|---|---|
@@ -19,10 +21,11 @@ edges. `tb/run_bench.sh` builds the bench once and runs the list below.
 | `+test=drain` | a power-off request in every clk cycle of a combining command (window measured through `STATUS[4]`); the outcome switches once from equalized alone to combined; a block afterwards | DR5 |
 | `+test=power` | off, on, off; off then on at once and on then off at once; power-good glitch while on and idle, while powering up, during an accumulation and during a write-back; a power-down request during an accumulation; a slower rail; every power-up follows a power-good low | DR7 |
 | `+test=backpressure` | random `m_axis_tready`, a 15,000-cycle stall of the sink, input gaps, slow AXI4-Lite response ready, single and combined bursts | |
-| `+test=registers` | reset values, every RW field in all AW/W orders and byte strobes, read-only and unmapped addresses, a write and a read of one register at once, `CONTROL.enable`; `test_mode` with `scan_en` low while on: registers reachable with `aresetn` high, `s_axis_tready` low one `clk` edge after `rst_n` falls and a waiting `RVALID` dropped one `aclk` edge after `aresetn` falls, then a reset of both domains and a burst | |
+| `+test=registers` | reset values, every RW field in all AW/W orders and byte strobes, read-only and unmapped addresses, counters cleared by a write, a write and a read of one register at once, `CONTROL.enable`; `test_mode` with `scan_en` low while on: registers reachable with `aresetn` high, `s_axis_tready` low one `clk` edge after `rst_n` falls and a waiting `RVALID` dropped one `aclk` edge after `aresetn` falls, then a reset of both domains and a burst; then the counter clears below | |
 | `+test=latency` | the cycle of the first beat of every burst accepted and sent, against the RTL's own timing: a single burst and a block of three repetitions (FIRST, ADD, LAST) with the block idle before each, then two blocks and two single bursts back to back, so that the end of each command decides when a burst buffer is free again | |
 
-Only `latency` checks timing to the cycle. The model has no timing, so its expected cycles
+Apart from the counter clears at the register port, only `latency` checks timing to the
+cycle. The model has no timing, so its expected cycles
 were read from the RTL's simulation and stand as a table in the generator. Any change of
 one cycle in ingress, staging, a combining command, the solver or the mac fails it, and a
 deliberate timing change must update the table. It passes on both levels' synthesized
@@ -59,6 +62,38 @@ it; AXI4-Lite ready and valid low in `aresetn` after the synchronizer; `cmb_pwr_
 Run one entry by hand with `build/bench/obj/camogli_eq_tb +test=power +period_ns=8.333`
 after `tb/run_bench.sh` has built it; `+trace` prints the power pins and the random
 register writes of `reset_length`.
+
+## Counter clears
+
+Since release 1.2 a write to a counter clears it when it enables byte 0 or byte 1, whatever
+its data. The `registers` run ends with the tests of this, after its test-mode part, so
+its stimulus up to there is release 1.1's. Traffic first raises every counter with a
+combined block, the second repetition alone after it (invalid context), a 180-beat burst,
+a LAST whose write-back an abrupt off cuts, and a repetition while the domain is off.
+The run then checks the following against the model.
+
+| test | expected |
+|---|---|
+| strobes 0x0, 0x4, 0x8 and 0xC on each counter | no counter changes |
+| byte 0 alone, then byte 1 alone, on each counter, with data all zero, all one, half one or random | that counter reads 0, the others keep their values |
+| two counters in consecutive writes, in five strobe combinations | each write clears its own counter or nothing |
+| a read accepted in the same `aclk` cycle as the write, one cycle before it, and one or two cycles after it | the count before the clear, the count before, 0, 0 |
+| a train on each counter, six times | the reads plus the value left, less the value before, equal the model's events |
+| `aresetn`, then `rst_n`, asserted in each of 14 `clk` cycles from six before a counter write | `aresetn`: the written counter cleared if the write was answered, cleared or kept if it was only accepted, kept if it was not accepted, and every other counter kept; `rst_n`: every counter 0 and the write answered |
+
+A train is a stream of pairs, each a read and a write of one counter accepted in the same
+`aclk` cycle, every six `clk` cycles while bursts or power-good glitches make that
+counter's events. Where the clears fall among the events is up to the RTL's timing, but
+every event must land in exactly one read or in the value left at the end, and an event at
+the edge of a clear belongs to the next read. The train runs six times with the events
+shifted by one `clk` cycle against the pairs, so each event on an `aclk` edge meets a
+clear at that edge once. The bench fails a train whose pairs leave the six-cycle spacing,
+because the phases would then miss clear edges. The train holds the register port, so
+`GLITCH_IN_CMD` does not poll `STATUS` during one.
+
+The run takes about 430,000 `clk` cycles. With the clear moved to the first `clk` edge of
+the write's `aclk` cycle, `registers` fails on the reads in the write's cycle and on most
+trains, and every other run passes.
 
 ## Mutants no port test reaches
 
