@@ -110,6 +110,7 @@ module camogli_eq #(
   logic        mac_start;
   logic        mac_buf;
   logic [15:0] mac_tuser;
+  logic [3:0]  mac_soft_shift;
   logic        mac_done;
   logic        mac_busy;
   logic        out_last;
@@ -231,6 +232,7 @@ module camogli_eq #(
     .sched_reps_m1(sched_reps_m1),
     .sched_shift(sched_shift),
     .sched_write(sched_write),
+    .soft_shift(soft_shift),
     .cmb_on(cmb_on),
     .stop_req(stop_req),
     .abrupt_off(abrupt_off),
@@ -263,6 +265,7 @@ module camogli_eq #(
     .mac_start(mac_start),
     .mac_buf(mac_buf),
     .mac_tuser(mac_tuser),
+    .mac_soft_shift(mac_soft_shift),
     .mac_done(mac_done),
     .mac_busy(mac_busy),
     .out_last(out_last),
@@ -498,6 +501,7 @@ module camogli_eq #(
   logic        hdr_valid;
   logic [95:0] hdr_s;
   logic [15:0] hdr_tuser;
+  logic [3:0]  hdr_soft_shift;
   logic        hdr_ready;
   logic        z_valid;
   logic [23:0] z_data;
@@ -516,6 +520,7 @@ module camogli_eq #(
     .sh(solver_sh),
     .chan(solver_chan_out),
     .tuser(mac_tuser),
+    .soft_shift(mac_soft_shift),
     .busy(mac_busy),
     .done(mac_done),
     .buf_en(client_en[3]),
@@ -527,6 +532,7 @@ module camogli_eq #(
     .hdr_valid(hdr_valid),
     .hdr_s(hdr_s),
     .hdr_tuser(hdr_tuser),
+    .hdr_soft_shift(hdr_soft_shift),
     .hdr_ready(hdr_ready),
     .z_valid(z_valid),
     .z_data(z_data),
@@ -545,10 +551,10 @@ module camogli_eq #(
     .clk(clk),
     .rst_n(clk_rst_n),
     .test_mode(test_mode),
-    .soft_shift(soft_shift),
     .hdr_valid(hdr_valid),
     .hdr_s(hdr_s),
     .hdr_tuser(hdr_tuser),
+    .hdr_soft_shift(hdr_soft_shift),
     .hdr_ready(hdr_ready),
     .z_valid(z_valid),
     .z_data(z_data),

@@ -17,6 +17,7 @@ module eq_mac #(
   input  logic [4:0]   sh,
   input  logic [239:0] chan,
   input  logic [15:0]  tuser,
+  input  logic [3:0]   soft_shift,
   output logic         done,
   output logic         busy,
 
@@ -30,6 +31,7 @@ module eq_mac #(
   output logic         hdr_valid,
   output logic [95:0]  hdr_s,
   output logic [15:0]  hdr_tuser,
+  output logic [3:0]   hdr_soft_shift,
   input  logic         hdr_ready,
 
   output logic         z_valid,
@@ -180,10 +182,12 @@ module eq_mac #(
       w_terms <= '0;
       shift_less <= '0;
       hdr_tuser <= '0;
+      hdr_soft_shift <= '0;
     end else if (start_accept) begin
       w_terms <= w;
       shift_less <= sh - 5'd1;
       hdr_tuser <= tuser;
+      hdr_soft_shift <= soft_shift;
     end
   end
 

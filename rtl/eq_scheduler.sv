@@ -15,6 +15,7 @@ module eq_scheduler (
   input  logic [23:0][3:0] sched_shift,
   input  logic [23:0]      sched_write,
   input  logic [7:0]       counter_clear,
+  input  logic [3:0]       soft_shift,
 
   // power sequencer (aclk)
   input  logic             cmb_on,
@@ -61,6 +62,7 @@ module eq_scheduler (
   output logic             mac_start,
   output logic             mac_buf,
   output logic [15:0]      mac_tuser,
+  output logic [3:0]       mac_soft_shift,
   input  logic             mac_done,
   input  logic             mac_busy,
 
@@ -104,6 +106,7 @@ module eq_scheduler (
   buffer_state_t [1:0] state;
   buffer_state_t [1:0] state_next;
   logic [15:0]   tuser [2];
+  logic [3:0]    burst_soft_shift [2];
   logic [1:0]    combined;
   logic          older;
 
@@ -384,6 +387,8 @@ module eq_scheduler (
       state[1] <= FREE;
       tuser[0] <= '0;
       tuser[1] <= '0;
+      burst_soft_shift[0] <= '0;
+      burst_soft_shift[1] <= '0;
       combined <= '0;
       older <= 1'b0;
       decide_tuser <= '0;
@@ -404,6 +409,7 @@ module eq_scheduler (
       mac_start <= 1'b0;
       mac_buf <= 1'b0;
       mac_tuser <= '0;
+      mac_soft_shift <= '0;
       stop_ack <= 1'b0;
       cmb_busy <= 1'b0;
     end else begin
@@ -445,6 +451,11 @@ module eq_scheduler (
         end
       end
 
+      // soft_shift is taken at the edge at which staging takes tsc
+      if (staging_start) begin
+        burst_soft_shift[staging_buf] <= soft_shift;
+      end
+
       if (decide_ok) begin
         combined[decide_buf] <= issue_last;
       end
@@ -468,6 +479,7 @@ module eq_scheduler (
       if (mac_go) begin
         mac_buf <= mac_pick;
         mac_tuser <= tuser[mac_pick];
+        mac_soft_shift <= burst_soft_shift[mac_pick];
         if (mac_pick) begin
           owner_b <= CLIENT_MAC;
         end else begin

@@ -13,8 +13,8 @@ module eq_trellis (
   input  logic        hdr_valid,
   input  logic [95:0] hdr_s,
   input  logic [15:0] hdr_tuser,
+  input  logic [3:0]  hdr_soft_shift,
   output logic        hdr_ready,
-  input  logic [3:0]  soft_shift,
 
   input  logic        z_valid,
   input  logic [23:0] z_data,
@@ -210,7 +210,7 @@ module eq_trellis (
     end else if (hdr_fire) begin
       s4 <= hdr_s[95:72];
       s4_negated <= 25'd0 - {hdr_s[95], hdr_s[95:72]};
-      shift <= soft_shift;
+      shift <= hdr_soft_shift;
       forward_tuser <= hdr_tuser;
     end
   end

@@ -52,7 +52,7 @@ module eq_trellis_tb;
     .hdr_s      (hdr_s),
     .hdr_tuser  (hdr_tuser),
     .hdr_ready  (hdr_ready),
-    .soft_shift (soft_shift),
+    .hdr_soft_shift (soft_shift),
     .z_valid    (z_valid),
     .z_data     (z_data),
     .z_last     (z_last),
