@@ -202,6 +202,7 @@ ci-flow:
 	$(MAKE) eq-gp CMB_VIEW_VARIANT=base
 	$(MAKE) check-floorplan STAGE=place CHECK_FLOORPLAN_ARGS="--level camogli_cmb"
 	$(MAKE) check-floorplan STAGE=gp CHECK_FLOORPLAN_ARGS="--level camogli_eq"
+	$(MAKE) check-taps
 
 # Early sign-off of both levels' constraints and taps, by default on the databases that CI builds
 # and the partition's views from its placed database
@@ -233,6 +234,23 @@ check-floorplan-bad:
 	grep -v '^#' tests/cases/floorplan_bad.expect | while read -r line; do \
 	  grep -qF "$$line" $(BAD_FLOORPLAN)/check.log || { echo "missing: $$line"; exit 1; }; done
 	! grep -q "could not run" $(BAD_FLOORPLAN)/check.log
+
+# Published chip taps (flow/taps.toml) against both levels' TopMetal1 straps and sign-off sources
+TAPS ?= flow/taps.toml
+TAPS_EQ_ODB ?= $(EQ_RESULTS)/3_3_place_gp.odb
+TAPS_CMB_ODB ?= $(CMB_RESULTS)/3_place.odb
+.PHONY: check-taps check-taps-bad
+check-taps:
+	$(PYTHON) scripts/check_taps.py --taps $(TAPS) --eq-odb $(TAPS_EQ_ODB) --cmb-odb $(TAPS_CMB_ODB)
+
+# The tap check must fail on VDD taps at 50, 70 and 90% of the die, which are partition ground straps
+check-taps-bad:
+	mkdir -p build/taps_bad
+	! $(MAKE) --no-print-directory check-taps TAPS=tests/cases/taps_bad.toml > build/taps_bad/check.log 2>&1
+	cat build/taps_bad/check.log
+	grep -v '^#' tests/cases/taps_bad.expect | while read -r line; do \
+	  grep -qF "$$line" build/taps_bad/check.log || { echo "missing: $$line"; exit 1; }; done
+	! grep -q "could not run" build/taps_bad/check.log
 
 # Flat utilization from both synthesized netlists, at RTL freeze
 .PHONY: utilization

@@ -49,6 +49,11 @@ wait $cmb_signoff || failed="$failed cmb-signoff"
 echo "camogli_cmb: $(verdict $LOGS/cmb-signoff.log)"
 [ $eq_built -eq 0 ] || { echo "make signoff: the top did not reach GDS"; exit 1; }
 
+stage check-taps make --no-print-directory check-taps TAPS_EQ_ODB=build/flow/camogli_eq/results/ihp-sg13g2/camogli_eq/eco/6_final.odb \
+  TAPS_CMB_ODB=build/flow/camogli_cmb/results/ihp-sg13g2/camogli_cmb/eco/6_final.odb
+stage check-taps-bad make --no-print-directory check-taps-bad TAPS_EQ_ODB=build/flow/camogli_eq/results/ihp-sg13g2/camogli_eq/eco/6_final.odb \
+  TAPS_CMB_ODB=build/flow/camogli_cmb/results/ihp-sg13g2/camogli_cmb/eco/6_final.odb
+
 # The strict antenna deck reads the top's GDS for half an hour or more, beside the top's sign-off
 stage antenna-strict make --no-print-directory antenna-strict &
 antenna=$!

@@ -39,8 +39,8 @@ name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
 [[macro]]
 name = "RM_IHPSG13_1P_256x16_c2_bm_bist"
 
-# Chip taps over the partition, in its own coordinates (flow/taps.tcl): VDD_CMB at 47.5, 62.5, 77.5
-# and 92.5% of the die, ground at 50, 70 and 90%, each at mid-height on its TopMetal1 strap
+# Chip taps over the partition (flow/taps.toml), in its own coordinates, each at mid-height on a
+# TopMetal1 strap of its net: VDD_CMB at 47.5, 62.5, 77.5 and 92.5% of the die, ground at 50, 70 and 90%
 [power]
 mode = "func"
 from_ns = "steady_start_ns"

@@ -23,7 +23,7 @@ reason = "In test mode the reset synchronizers are bypassed, so that the tester 
 scheme = "reset"
 from = ["rst_n", "aresetn"]
 modes = ["func", "cmb_off"]
-reason = "Both resets are asserted asynchronously and released through a two-flop reset synchronizer on each clock."
+reason = "Both resets are asserted and released on clock edges through a two-flop synchronizer on each clock."
 
 # Register interface bits that the register map leaves unused (see the interface's register table)
 [[allow]]
@@ -77,9 +77,9 @@ lef = "build/flow/camogli_cmb/results/ihp-sg13g2/camogli_cmb/$cmb_views/camogli_
 gds = "build/flow/camogli_cmb/results/ihp-sg13g2/camogli_cmb/$cmb_views/6_final.gds"
 lib = { slow = "build/flow/camogli_cmb/results/ihp-sg13g2/camogli_cmb/$cmb_views/camogli_cmb_slow.lib", typical = "build/flow/camogli_cmb/results/ihp-sg13g2/camogli_cmb/$cmb_views/camogli_cmb_typ.lib", fast = "build/flow/camogli_cmb/results/ihp-sg13g2/camogli_cmb/$cmb_views/camogli_cmb_fast.lib" }
 
-# Chip taps (flow/taps.tcl), each at mid-height on its TopMetal1 strap: VDD at 10 and 30% of the die
-# (those over the partition have no VDD below them), ground beside every VDD tap, VDD_CMB at 47.5,
-# 62.5, 77.5 and 92.5%
+# Chip taps that feed the top (flow/taps.toml), each at mid-height on a TopMetal1 strap of its net:
+# VDD at 10 and 30% of the die, a ground tap beside each of them and on the partition's ground straps
+# at 50, 70 and 90%, VDD_CMB at 47.5, 62.5, 77.5 and 92.5%
 [power]
 mode = "func"
 from_ns = "steady_start_ns"
