@@ -1,9 +1,11 @@
 # Release comparison: port traces of the working tree against release 1.1, each side with its own
 # bench and cases. A run must agree up to and including the edge that accepts its first read of ID
-# (word address 0) or write to a counter (words 4 to 11), and may differ after it. A run that only
-# the working tree's bench has is judged by that bench alone.
+# (word address 0) or write to a counter (words 4 to 11), or that changes CONTROL.soft_shift (by a
+# write or by aresetn) once a burst beat has been taken, and may differ after it. Release 1.1 let such
+# a change act on a burst already staging. A run that only the working tree's bench has is judged by
+# that bench alone.
 COMPARE_REFERENCE ?= b2c7ebc
-COMPARE_CUT = --cut-read 0 --cut-write 4-11
+COMPARE_CUT = --cut-read 0 --cut-write 4-11 --cut-shift
 compare_release = OWN_BENCH=1 REFERENCE=$(COMPARE_REFERENCE) CUT="$(COMPARE_CUT)" sh scripts/compare_releases.sh
 
 .PHONY: compare-release compare-release-bad compare-clear-bad compare-cut-bad
@@ -27,8 +29,9 @@ compare-clear-bad:
 	grep -m1 " FAIL  difference at clk .* before the cut at clk " build/compare/clear_bad.log
 
 # The cut alone on hand-made pairs of traces, each new one differing one edge (line 6) before
-# the first access of the cut and passing once that edge is put back: compare_cut before an ID
-# read, compare_cut_write before a counter write with an ID read after it. Without the write half
+# the first event of the cut and passing once that edge is put back: compare_cut before an ID
+# read, compare_cut_write before a counter write with an ID read after it, compare_cut_shift
+# before a CONTROL write that changes soft_shift after a burst beat. Without the write half
 # the second pair's cut falls at that ID read, after the difference.
 CUT_BAD = build/compare/cut
 
@@ -54,3 +57,6 @@ compare-cut-bad:
 	! $(PYTHON) scripts/compare_traces.py run --cut-read 0 cut_write $(CUT_BAD)/ref $(CUT_BAD)/good > $(CUT_BAD)/cut_write.read.log
 	cat $(CUT_BAD)/cut_write.read.log
 	grep -q "FAIL  difference at clk 7 (58.331 ns) s_axil_rdata ref=00000003 new=00000000, before the cut at clk 10 (83.330 ns, read 0x000)" $(CUT_BAD)/cut_write.read.log
+	$(call compare_cut,cut_shift)
+	grep -q "FAIL  difference at clk 4 (33.332 ns) s_axil_rdata ref=00000000 new=00000001, before the cut at clk 4 (33.332 ns, soft_shift 2 to 7)" $(CUT_BAD)/cut_shift.bad.log
+	grep -q "CUT   at clk 4 (33.332 ns, soft_shift 2 to 7), first difference at clk 5 (41.665 ns) s_axil_rdata ref=ca0e0100 new=ca0e0102" $(CUT_BAD)/cut_shift.good.log

@@ -108,13 +108,15 @@ def read_end(trace, line, path, edges):
 
 
 class Cut:
-    """AXI4-Lite reads and writes of given word addresses (addr[11:2]), after which traces may differ."""
+    """AXI4-Lite reads and writes of given word addresses (addr[11:2]), after which traces may differ,
+    and with shift set, the first change of CONTROL.soft_shift once a burst beat has been taken."""
 
-    def __init__(self, reads, writes):
+    def __init__(self, reads, writes, shift=False):
         self.channels = [(kind, words) for kind, words in (("read", reads), ("write", writes)) if words]
+        self.shift = shift
 
     def watch(self, columns):
-        """A function of a trace line that names the access it accepts at an aclk edge, if any."""
+        """A function of a trace line and its clock that names the event of the cut at that edge, if any."""
         channels = []
         for kind, words in self.channels:
             prefix = "s_axil_ar" if kind == "read" else "s_axil_aw"
@@ -123,9 +125,16 @@ class Cut:
             except ValueError:
                 raise TraceError(f"no {prefix}addr, {prefix}valid or {prefix}ready column in the trace") from None
             channels.append((kind, words, *found))
+        shift = self.shift_watch(columns) if self.shift else None
 
-        def access(line):
+        def access(line, clock):
             values = line.decode().split()
+            if shift:
+                found = shift(values, clock)
+                if found:
+                    return found
+            if clock == "clk":
+                return None
             for kind, words, address, valid, ready in channels:
                 handshake = {values[valid], values[ready]}
                 if "0" in handshake:
@@ -139,6 +148,48 @@ class Cut:
             return None
 
         return access
+
+    @staticmethod
+    def shift_watch(columns):
+        """CONTROL.soft_shift (word 1, bits 11:8, reset value 2) as the port's writes and aresetn leave
+        it, and the aclk edge that changes it after the first beat that s_axis accepts."""
+        names = ["in:s_axis_tvalid", "out:s_axis_tready", "in:aresetn", "in:s_axil_awaddr", "in:s_axil_awvalid",
+                 "out:s_axil_awready", "in:s_axil_wdata", "in:s_axil_wstrb", "in:s_axil_wvalid", "out:s_axil_wready"]
+        missing = [name for name in names if name not in columns]
+        if missing:
+            raise TraceError(f"no {', '.join(missing)} column in the trace")
+        index = {name: columns.index(name) for name in names}
+        state = {"beat": False, "shift": 2, "address": None, "data": None}
+
+        def bit(values, name):
+            value = values[index[name]]
+            if value not in ("0", "1"):
+                raise TraceError(f"unknown {name} at {values[0]}: {value}")
+            return value == "1"
+
+        def change(values, clock):
+            if clock == "clk":
+                if bit(values, "in:s_axis_tvalid") and bit(values, "out:s_axis_tready"):
+                    state["beat"] = True
+                return None
+            old = state["shift"]
+            if not bit(values, "in:aresetn"):
+                state.update(shift=2, address=None, data=None)
+            else:
+                if bit(values, "in:s_axil_awvalid") and bit(values, "out:s_axil_awready"):
+                    state["address"] = int(values[index["in:s_axil_awaddr"]], 16) >> 2
+                if bit(values, "in:s_axil_wvalid") and bit(values, "out:s_axil_wready"):
+                    state["data"] = (int(values[index["in:s_axil_wdata"]], 16), int(values[index["in:s_axil_wstrb"]], 16))
+                if state["address"] is not None and state["data"] is not None:
+                    data, strobe = state["data"]
+                    if state["address"] == 1 and strobe & 2:
+                        state["shift"] = (data >> 8) & 15
+                    state.update(address=None, data=None)
+            if state["beat"] and state["shift"] != old:
+                return f"soft_shift {old} to {state['shift']}"
+            return None
+
+        return change
 
 
 class Walk:
@@ -159,8 +210,8 @@ class Walk:
         time, clock, _ = line.split(b" ", 2)
         if clock == b"clk":
             self.clk_edges += 1
-        elif self.access and not self.cut:
-            found = self.access(line)
+        if self.access and not self.cut:
+            found = self.access(line, clock.decode())
             if found:
                 self.cut = (self.edges, self.clk_edges, time.decode(), found)
 
@@ -254,7 +305,7 @@ def check_run(args):
     name = args.name
     verdicts = {side: bench_verdict(Path(folder) / f"{name}.log")
                 for side, folder in (("ref", args.reference), ("new", args.new))}
-    cut = Cut(args.cut_read, args.cut_write) if args.cut_read or args.cut_write else None
+    cut = Cut(args.cut_read, args.cut_write, args.cut_shift) if args.cut_read or args.cut_write or args.cut_shift else None
     try:
         outcome = compare_traces(Path(args.reference) / f"{name}.trace", Path(args.new) / f"{name}.trace", cut)
     except (OSError, ValueError, TraceError) as error:
@@ -331,6 +382,9 @@ def main():
                           "last edge at which the traces must agree")
     run.add_argument("--cut-write", type=word_set, default=set(),
                      help="the same for accepted write addresses (awaddr[11:2])")
+    run.add_argument("--cut-shift", action="store_true",
+                     help="also cut at the first aclk edge that changes CONTROL.soft_shift, by a write or "
+                          "by aresetn, after s_axis has taken a beat")
     run.set_defaults(function=check_run)
 
     bench = commands.add_parser("bench", help="bench verdict of a run that only the new build has")
