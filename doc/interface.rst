@@ -94,11 +94,15 @@ Beats after the 170th are accepted and dropped, and the burst counts as overlong
 burst shorter than 170 beats is padded with zero samples, so a short burst is still
 equalized, with zeros where its samples are missing.
 
-``s_axis_tready`` is low before the first beat of a burst while ``CONTROL.enable`` is 0,
-from two cycles after ``rst_n`` falls until two cycles after it rises, and while both
-burst buffers are in use. Clearing ``CONTROL.enable`` never cuts a burst that has begun. It also
-stays low after a TLAST while the rest of the buffer is padded, for 170 minus the
-burst's length cycles.
+Before the first beat of a burst, ``s_axis_tready`` is low while ``CONTROL.enable`` is 0
+and while both burst buffers are in use. From the first beat to the TLAST it stays high
+unless ``rst_n`` acts, so clearing ``CONTROL.enable`` never cuts a burst that has begun.
+After a TLAST it is low while the rest of the buffer is padded and ingress moves to the
+other buffer. With that buffer free, this takes 174 minus the burst's length cycles, and
+4 cycles after a burst of 170 beats or more. For example, when the TLAST of a 156-beat
+burst is taken at ``clk`` edge *T*, the next beat can be taken at edge *T* + 19.
+``rst_n`` holds ``s_axis_tready`` low from the second ``clk`` edge that samples
+``rst_n`` low until the fourth that samples it high.
 
 Every burst that is not consumed by combining gives exactly one output burst of 29 beats
 with the 116 soft bits of its data symbols, in symbol order. Output bursts leave in the

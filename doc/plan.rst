@@ -29,7 +29,7 @@ Units
    * - ingress
      - top
      - AXI4-Stream slave, writes one burst buffer, pads it to 170 words
-     - 170
+     - 174
    * - staging
      - top
      - channel of the four real branches (5 taps each) and residual covariance (10 terms)
@@ -256,7 +256,7 @@ Throughput
 
 One burst buffer is read by the mac while ingress, staging, combiner and solver work on
 the other. The mac binds: with ``LANES`` = 4 it takes 170 x 8 + about 100 cycles, against
-about 1,000 cycles of work ahead of it (ingress 170, staging about 250, combiner up to
+about 1,000 cycles of work ahead of it (ingress 174, staging about 250, combiner up to
 360, solver about 200), which the second buffer hides. The requirement is one burst
 every 2,885 cycles (192 bursts in a 4.615 ms frame at 120 MHz). The bench measures the
 mean interval between accepted input bursts with the source always ready and the sink
