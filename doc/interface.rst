@@ -190,7 +190,7 @@ releases.
    * - 0x010
      - ``BURSTS_IN``
      - RO
-     - bursts received
+     - bursts received, counted once the burst's padding is written
      - cleared by a write
    * - 0x014
      - ``BURSTS_OUT``
@@ -220,12 +220,12 @@ releases.
    * - 0x028
      - ``OVERLONG``
      - RO
-     - bursts of more than 170 beats
+     - bursts of more than 170 beats, counted with ``BURSTS_IN``
      - cleared by a write
    * - 0x02C
      - ``ABRUPT_OFFS``
      - RO
-     - falls of ``cmb_pwr_good`` while the domain was on or powering up
+     - abrupt offs (section Power control)
      - cleared by a write
    * - 0x100 + 4 *c*
      - ``SCHED[c]``, *c* = 0 to 23
