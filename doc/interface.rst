@@ -156,10 +156,10 @@ begun. Blocks of more than 16 repetitions are not supported.
 Registers
 ---------
 
-The registers sit on ``aclk`` behind AXI4-Lite. Every response is OKAY. Addresses not in
-the table read as 0 and ignore writes. Writes honour ``wstrb`` byte by byte. The last
-column gives what release 1.2 changes, and is blank where a register is the same in both
-releases.
+The registers sit on ``aclk`` behind AXI4-Lite. Every response is OKAY. The two low
+address bits are ignored. Addresses not in the table read as 0 and ignore writes. Writes
+honour ``wstrb`` byte by byte. The last column gives what release 1.2 changes, and is
+blank where a register is the same in both releases.
 
 .. list-table::
    :header-rows: 1
@@ -237,9 +237,14 @@ Counters are 16 bits wide, read with the upper half zero, wrap at 65,535, and ar
 cleared by ``rst_n``. In release 1.1 they are read only and writes to them are ignored.
 In release 1.2 a write to a counter also clears it, when the write enables byte 0 or
 byte 1 (the counter's field). The whole counter is cleared whatever the write data is,
-and a write that enables neither byte changes nothing. ``tsc`` selects the GSM training
-sequence code 0 to 7 and ``soft_shift`` the soft-bit scaling. A change of either applies
-from the next burst that starts staging.
+and a write that enables neither byte changes nothing.
+
+``tsc`` selects the GSM training sequence code 0 to 7 and ``soft_shift`` the soft-bit
+scaling. Both are taken at the ``clk`` edge at which a burst starts staging (edge *T* + 18
+for a 156-beat burst whose TLAST is taken at edge *T* with nothing ahead of it), so a
+``CONTROL`` write or an ``aresetn`` after that edge acts from the next burst. Each
+repetition is staged with its own ``tsc``, and a combined block takes ``soft_shift`` from
+its last repetition.
 
 The AXI4-Lite slave takes the write address and the write data in either order or
 together, and one write and one read at a time. BVALID and RVALID stay high until
