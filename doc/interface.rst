@@ -324,10 +324,11 @@ pin's real value when a reset ends.
        off. The registers keep their values, so a ``cmb_power_request`` that is still 1
        starts a power-up after the reset ends.
    * - ``aresetn`` alone
-     - Clears the registers and the AXI4-Lite slave. ``CONTROL.enable`` becomes 0, so no
+     - Resets the AXI4-Lite slave and puts ``CONTROL`` and the ``SCHED`` entries at their
+       reset values. The counters keep their counts. ``CONTROL.enable`` becomes 0, so no
        new burst is accepted, and bursts already received are finished and sent.
        ``cmb_power_request`` becomes 0, which starts an orderly power-down: a write-back
-       in flight completes first. Schedule entries are disabled.
+       in flight completes first.
    * - both
      - Both effects.
 
