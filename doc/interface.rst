@@ -274,10 +274,10 @@ up when ``CONTROL.cmb_power_request`` is 1 and down when it is 0.
    :widths: 8 46 46
 
    * - step
-     - power-up (only from off)
+     - power-up (from off, once ``cmb_pwr_good`` is seen low)
      - power-down (only from on)
    * - 1
-     - wait for ``cmb_pwr_good`` low, then raise ``cmb_pwr_en``
+     - raise ``cmb_pwr_en``
      - stop issuing combining commands; wait until none is in flight
    * - 2
      - wait for ``cmb_pwr_good`` high
@@ -292,15 +292,15 @@ up when ``CONTROL.cmb_power_request`` is 1 and down when it is 0.
      -
      - state off once ``cmb_pwr_good`` is seen low
 
-A request that changes during a sequence is acted on when the sequence ends. The
-outputs stay isolated in every state but on and the first two steps of power-down. A
-fall of ``cmb_pwr_good`` after step 2 of power-up, while on, or in the first two steps
-of power-down is an abrupt off. The
-outputs are isolated at once, the partition is reset, ``cmb_pwr_en`` drops, the
-combining command in flight is cut and its burst dropped and counted in ``DROPPED``,
-every context loses its valid bit, and ``ABRUPT_OFFS`` counts the event. The state is
-then off, and a request that is still 1 starts a new power-up. While the domain is not
-on, every burst is equalized alone.
+A power-up request waits in state off (0) while ``cmb_pwr_good`` is high, and starts
+nothing if it is withdrawn meanwhile. A request that changes during a sequence is acted
+on when the sequence ends. The outputs stay isolated in every state but on and the first
+two steps of power-down. A fall of ``cmb_pwr_good`` after step 2 of power-up, while on, or
+in the first two steps of power-down is an abrupt off. The outputs are isolated at once,
+the partition is reset, ``cmb_pwr_en`` drops, the combining command in flight is cut and
+its burst dropped and counted in ``DROPPED``, every context loses its valid bit, and
+``ABRUPT_OFFS`` counts the event. The state is then off, and a request that is still 1
+starts a new power-up. While the domain is not on, every burst is equalized alone.
 
 Resets
 ------
