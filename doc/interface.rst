@@ -146,12 +146,18 @@ what happens to a burst with repetition number *r*.
      - added, and the scaled sum is equalized and sent; valid bit cleared;
        ``BLOCKS_COMBINED`` counts it
 
+A burst is decided once its staging has ended and no combining command is in progress.
+With nothing ahead of it, a 156-beat burst whose TLAST is taken at ``clk`` edge *T* is
+decided at edge *T* + 273. The decision reads ``SCHED`` entries that are two ``clk``
+cycles old, so a write to ``SCHED`` whose BVALID rose three or more edges before the
+decision applies to the burst. One whose BVALID rose at either of the two edges before it
+does not, but the context's valid bit still ends cleared.
+
 A valid bit is cleared by the last repetition, by any write to the context's ``SCHED``
-register, by the partition's reset and by an abrupt loss of power. If a write to
-``SCHED[c]`` and a repetition 0 of context *c* are decided in the same cycle, the bit
-ends cleared. A repetition in flight uses the entry as it was when it was decided, its
-shift included, so rewriting an entry never changes the scaling of a write-back that has
-begun. Blocks of more than 16 repetitions are not supported.
+register, by the partition's reset and by an abrupt loss of power. A repetition in flight
+uses the entry as it was when it was decided, its shift included, so rewriting an entry
+never changes the scaling of a write-back that has begun. Blocks of more than 16
+repetitions are not supported.
 
 Registers
 ---------
@@ -355,8 +361,9 @@ Where requests meet
    * - AXI4-Lite write and read of one register
      - the read returns the value before the write
    * - ``SCHED[c]`` write while bursts of context *c* are in flight
-     - commands already decided complete with the entry they were decided with; the valid
-       bit ends cleared, so the rest of the block is equalized alone
+     - a burst decided before the write applies (section Repetition combining) completes
+       with the entry it was decided with. The valid bit ends cleared, so the rest of the
+       block is equalized alone.
    * - power-down request during a block
      - the command in flight completes; later repetitions of the block are equalized
        alone and counted in ``CMB_OFF_BURSTS``; a block whose repetition 0 came while the
