@@ -116,9 +116,20 @@ channel *h*, taking each antenna's I and Q as one complex tap:
 
    c = \sum_{\text{antenna}} \sum_{k} H[k]\,\overline{h[k]}
 
-Its angle is found by 14 CORDIC steps on 32-bit values and rounded to 1/256 of a turn
-(θ, 0 to 255). The new repetition's samples and channel taps are rotated by θ with a
-table of 4096·cos and 4096·sin rounded half up:
+Its angle θ, in 1/256 of a turn (0 to 255), comes from 14 CORDIC vectoring steps on
+*x* = Re *c* and *y* = Im *c*. The correlation fits in 32 bits, and the steps run on 34
+bits so that the CORDIC's gain of 1.65 cannot overflow. A correlation of zero gives
+θ = 0. Otherwise *z* starts at 0, or at 32,768 with *x* and *y* negated when *x* is
+negative. Step *i* = 0 to 13 turns by the sign *d* of *y* (+1 for *y* ≥ 0, else -1):
+
+.. math::
+
+   x' = x + d\,(y \gg i), \qquad y' = y - d\,(x \gg i), \qquad z' = z + d\,A_i
+
+The arctangents *A*\ :sub:`i` are 8192, 4836, 2555, 1297, 651, 326, 163, 81, 41, 20, 10,
+5, 3 and 1 in 1/65,536 of a turn. After the last step θ = ((*z* + 128) >> 8) mod 256.
+The new repetition's samples and channel taps are rotated by θ with a table of 4096·cos
+and 4096·sin rounded half up:
 
 .. math::
 
@@ -127,8 +138,12 @@ table of 4096·cos and 4096·sin rounded half up:
 
 A rotated 12-bit sample can reach 2,896, so it is clipped back to 12 bits, and sixteen of
 them then sum exactly in 16 bits. The covariance turns with both antennas, as
-G R G\ :sup:`T` with G = diag(rot, rot), computed for each 2x2 block in two rounded
-steps (rotation from the left, then from the right) and clipped to 24 bits.
+G R G\ :sup:`T` with G = diag(rot, rot) and rot = [*C*, -*S*; *S*, *C*]. Each of the three
+2x2 blocks that hold the ten terms is turned in two steps, *T* = rot *M* and then
+*T* rot\ :sup:`T`. Every sum of products in both steps is rounded as (*x* + 2048) >> 12,
+as for the samples, and only the second step's results are clipped to 24 bits. A
+diagonal block gives two off-diagonal results, which rounding can make differ, and the
+one above the diagonal (row 0, column 1 of the block) becomes R01 or R23.
 
 The context keeps 16-bit saturating sums of samples and channel taps and 32-bit
 saturating sums of covariance terms. The last repetition is added too, and the sums are
