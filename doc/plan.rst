@@ -156,27 +156,34 @@ context's schedule entry, copied when the command is issued.
 Solver
 ~~~~~~
 
-The solver loads the diagonal with 16 and normalizes the covariance by 4\ :sup:`q`,
-choosing *q* from -1 to 10 so that the largest diagonal term lies between 2\ :sup:`20`
-and 2\ :sup:`22` (a diagonal below 16 can only come from rounding in combined sums, and
-stops at *q* = 10). The normalized terms are clipped to 26 bits. An integer Cholesky
-factor *L* follows, column by column. Each pivot is floored at 1,024 (a noise floor
-40 dB below the strongest branch), its square root is taken (floor), and its reciprocal
-is computed once as ⌊2\ :sup:`20` / *l*\ :sub:`jj`\ ⌋, so the rest of the factor needs
-only multiplications:
+The solver adds 16 to every diagonal term and multiplies the loaded matrix by
+4\ :sup:`q`, or shifts it right by 2 (rounding down) when *q* = -1. *q* is -1 when the
+largest loaded diagonal term is 2\ :sup:`22` or more, and otherwise the least *q* from 0
+to 10 that brings it to 2\ :sup:`20` or more, or 10 if none does. A *q* above 8 needs a
+loaded diagonal below 16, which only rounding in combined sums can give. The normalized
+terms are clipped to 26 bits.
+
+An integer Cholesky factor *L* follows, column by column. Each pivot is floored at 1,024
+(a noise floor 40 dB below the strongest branch), its square root is taken (floor), and
+its reciprocal inv\ :sub:`j` = ⌊2\ :sup:`20` / *l*\ :sub:`jj`\ ⌋ is computed once, so the
+rest of the factor needs only multiplications:
 
 .. math::
 
    l_{ij} = \mathrm{sat}_{13}\Big(\big(R'_{ij} - \textstyle\sum_{k<j} l_{ik} l_{jk}\big)\,
    \mathrm{inv}_j \gg 20\Big)
 
-The whitening matrix is the inverse of *L*, scaled by 2\ :sup:`20`: W\ :sub:`ii` is the
-reciprocal (at most 32,767) and, below the diagonal,
+The whitening matrix is the inverse of *L*, scaled by 2\ :sup:`20`. W\ :sub:`ii` is
+inv\ :sub:`i` clipped to 32,767, and below the diagonal
 
 .. math::
 
    W_{ij} = \mathrm{sat}_{16}\Big(\big(-\textstyle\sum_{k=j}^{i-1} l_{ik} W_{kj}\big)\,
    \mathrm{inv}_i \gg 20\Big)
+
+The factors inv\ :sub:`j` and inv\ :sub:`i` of these two formulas are not clipped. A pivot
+at its floor gives *l*\ :sub:`jj` = 32 and a reciprocal of 32,768, which only
+W\ :sub:`jj` holds as 32,767.
 
 The whitening shift is sh = 16 - *q*, which brings the noise of every whitened branch to
 a standard deviation of 16 whatever the input level.
