@@ -232,8 +232,9 @@ decision bit a state and step goes to the traceback SRAM.
 
 After each step the best metric among states whose oldest bit (symbol *n* - 3) is 0 and
 among those where it is 1 is found by a pairwise tree, and the difference Δ is kept for
-that symbol. After symbol 169 the traceback starts from the best state and gives every
-decided bit. A soft bit is then
+that symbol. After symbol 169 the traceback starts from the best state, the better of the
+two trees' winners, and gives every decided bit. In the trees and in that choice a tie
+keeps the lower state number. A soft bit is then
 
 .. math::
 
