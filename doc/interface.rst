@@ -94,11 +94,15 @@ Beats after the 170th are accepted and dropped, and the burst counts as overlong
 burst shorter than 170 beats is padded with zero samples, so a short burst is still
 equalized, with zeros where its samples are missing.
 
-``s_axis_tready`` is low before the first beat of a burst while ``CONTROL.enable`` is 0,
-from two cycles after ``rst_n`` falls until two cycles after it rises, and while both
-burst buffers are in use. Clearing ``CONTROL.enable`` never cuts a burst that has begun. It also
-stays low after a TLAST while the rest of the buffer is padded, for 170 minus the
-burst's length cycles.
+Before the first beat of a burst, ``s_axis_tready`` is low while ``CONTROL.enable`` is 0
+and while both burst buffers are in use. From the first beat to the TLAST it stays high
+unless ``rst_n`` acts, so clearing ``CONTROL.enable`` never cuts a burst that has begun.
+After a TLAST it is low while the rest of the buffer is padded and ingress moves to the
+other buffer. With that buffer free, this takes 174 minus the burst's length cycles, and
+4 cycles after a burst of 170 beats or more. For example, when the TLAST of a 156-beat
+burst is taken at ``clk`` edge *T*, the next beat can be taken at edge *T* + 19.
+``rst_n`` holds ``s_axis_tready`` low from the second ``clk`` edge that samples
+``rst_n`` low until the fourth that samples it high.
 
 Every burst that is not consumed by combining gives exactly one output burst of 29 beats
 with the 116 soft bits of its data symbols, in symbol order. Output bursts leave in the
@@ -142,20 +146,26 @@ what happens to a burst with repetition number *r*.
      - added, and the scaled sum is equalized and sent; valid bit cleared;
        ``BLOCKS_COMBINED`` counts it
 
+A burst is decided once its staging has ended and no combining command is in progress.
+With nothing ahead of it, a 156-beat burst whose TLAST is taken at ``clk`` edge *T* is
+decided at edge *T* + 273. The decision reads ``SCHED`` entries that are two ``clk``
+cycles old, so a write to ``SCHED`` whose BVALID rose three or more edges before the
+decision applies to the burst. One whose BVALID rose at either of the two edges before it
+does not, but the context's valid bit still ends cleared.
+
 A valid bit is cleared by the last repetition, by any write to the context's ``SCHED``
-register, by the partition's reset and by an abrupt loss of power. If a write to
-``SCHED[c]`` and a repetition 0 of context *c* are decided in the same cycle, the bit
-ends cleared. A repetition in flight uses the entry as it was when it was decided, its
-shift included, so rewriting an entry never changes the scaling of a write-back that has
-begun. Blocks of more than 16 repetitions are not supported.
+register, by the partition's reset and by an abrupt loss of power. A repetition in flight
+uses the entry as it was when it was decided, its shift included, so rewriting an entry
+never changes the scaling of a write-back that has begun. Blocks of more than 16
+repetitions are not supported.
 
 Registers
 ---------
 
-The registers sit on ``aclk`` behind AXI4-Lite. Every response is OKAY. Addresses not in
-the table read as 0 and ignore writes. Writes honour ``wstrb`` byte by byte. The last
-column gives what release 1.2 changes, and is blank where a register is the same in both
-releases.
+The registers sit on ``aclk`` behind AXI4-Lite. Every response is OKAY. The two low
+address bits are ignored. Addresses not in the table read as 0 and ignore writes. Writes
+honour ``wstrb`` byte by byte. The last column gives what release 1.2 changes, and is
+blank where a register is the same in both releases.
 
 .. list-table::
    :header-rows: 1
@@ -186,7 +196,7 @@ releases.
    * - 0x010
      - ``BURSTS_IN``
      - RO
-     - bursts received
+     - bursts received, counted once the burst's padding is written
      - cleared by a write
    * - 0x014
      - ``BURSTS_OUT``
@@ -216,12 +226,12 @@ releases.
    * - 0x028
      - ``OVERLONG``
      - RO
-     - bursts of more than 170 beats
+     - bursts of more than 170 beats, counted with ``BURSTS_IN``
      - cleared by a write
    * - 0x02C
      - ``ABRUPT_OFFS``
      - RO
-     - falls of ``cmb_pwr_good`` while the domain was on or powering up
+     - abrupt offs (section Power control)
      - cleared by a write
    * - 0x100 + 4 *c*
      - ``SCHED[c]``, *c* = 0 to 23
@@ -233,9 +243,14 @@ Counters are 16 bits wide, read with the upper half zero, wrap at 65,535, and ar
 cleared by ``rst_n``. In release 1.1 they are read only and writes to them are ignored.
 In release 1.2 a write to a counter also clears it, when the write enables byte 0 or
 byte 1 (the counter's field). The whole counter is cleared whatever the write data is,
-and a write that enables neither byte changes nothing. ``tsc`` selects the GSM training
-sequence code 0 to 7 and ``soft_shift`` the soft-bit scaling. A change of either applies
-from the next burst that starts staging.
+and a write that enables neither byte changes nothing.
+
+``tsc`` selects the GSM training sequence code 0 to 7 and ``soft_shift`` the soft-bit
+scaling. Both are taken at the ``clk`` edge at which a burst starts staging (edge *T* + 18
+for a 156-beat burst whose TLAST is taken at edge *T* with nothing ahead of it), so a
+``CONTROL`` write or an ``aresetn`` after that edge acts from the next burst. Each
+repetition is staged with its own ``tsc``, and a combined block takes ``soft_shift`` from
+its last repetition.
 
 The AXI4-Lite slave takes the write address and the write data in either order or
 together, and one write and one read at a time. BVALID and RVALID stay high until
@@ -265,10 +280,10 @@ up when ``CONTROL.cmb_power_request`` is 1 and down when it is 0.
    :widths: 8 46 46
 
    * - step
-     - power-up (only from off)
+     - power-up (from off, once ``cmb_pwr_good`` is seen low)
      - power-down (only from on)
    * - 1
-     - wait for ``cmb_pwr_good`` low, then raise ``cmb_pwr_en``
+     - raise ``cmb_pwr_en``
      - stop issuing combining commands; wait until none is in flight
    * - 2
      - wait for ``cmb_pwr_good`` high
@@ -283,15 +298,15 @@ up when ``CONTROL.cmb_power_request`` is 1 and down when it is 0.
      -
      - state off once ``cmb_pwr_good`` is seen low
 
-A request that changes during a sequence is acted on when the sequence ends. The
-outputs stay isolated in every state but on and the first two steps of power-down. A
-fall of ``cmb_pwr_good`` after step 2 of power-up, while on, or in the first two steps
-of power-down is an abrupt off. The
-outputs are isolated at once, the partition is reset, ``cmb_pwr_en`` drops, the
-combining command in flight is cut and its burst dropped and counted in ``DROPPED``,
-every context loses its valid bit, and ``ABRUPT_OFFS`` counts the event. The state is
-then off, and a request that is still 1 starts a new power-up. While the domain is not
-on, every burst is equalized alone.
+A power-up request waits in state off (0) while ``cmb_pwr_good`` is high, and starts
+nothing if it is withdrawn meanwhile. A request that changes during a sequence is acted
+on when the sequence ends. The outputs stay isolated in every state but on and the first
+two steps of power-down. A fall of ``cmb_pwr_good`` after step 2 of power-up, while on, or
+in the first two steps of power-down is an abrupt off. The outputs are isolated at once,
+the partition is reset, ``cmb_pwr_en`` drops, the combining command in flight is cut and
+its burst dropped and counted in ``DROPPED``, every context loses its valid bit, and
+``ABRUPT_OFFS`` counts the event. The state is then off, and a request that is still 1
+starts a new power-up. While the domain is not on, every burst is equalized alone.
 
 Resets
 ------
@@ -315,10 +330,11 @@ pin's real value when a reset ends.
        off. The registers keep their values, so a ``cmb_power_request`` that is still 1
        starts a power-up after the reset ends.
    * - ``aresetn`` alone
-     - Clears the registers and the AXI4-Lite slave. ``CONTROL.enable`` becomes 0, so no
+     - Resets the AXI4-Lite slave and puts ``CONTROL`` and the ``SCHED`` entries at their
+       reset values. The counters keep their counts. ``CONTROL.enable`` becomes 0, so no
        new burst is accepted, and bursts already received are finished and sent.
        ``cmb_power_request`` becomes 0, which starts an orderly power-down: a write-back
-       in flight completes first. Schedule entries are disabled.
+       in flight completes first.
    * - both
      - Both effects.
 
@@ -345,8 +361,9 @@ Where requests meet
    * - AXI4-Lite write and read of one register
      - the read returns the value before the write
    * - ``SCHED[c]`` write while bursts of context *c* are in flight
-     - commands already decided complete with the entry they were decided with; the valid
-       bit ends cleared, so the rest of the block is equalized alone
+     - a burst decided before the write applies (section Repetition combining) completes
+       with the entry it was decided with. The valid bit ends cleared, so the rest of the
+       block is equalized alone.
    * - power-down request during a block
      - the command in flight completes; later repetitions of the block are equalized
        alone and counted in ``CMB_OFF_BURSTS``; a block whose repetition 0 came while the

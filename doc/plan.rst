@@ -29,7 +29,7 @@ Units
    * - ingress
      - top
      - AXI4-Stream slave, writes one burst buffer, pads it to 170 words
-     - 170
+     - 174
    * - staging
      - top
      - channel of the four real branches (5 taps each) and residual covariance (10 terms)
@@ -116,9 +116,20 @@ channel *h*, taking each antenna's I and Q as one complex tap:
 
    c = \sum_{\text{antenna}} \sum_{k} H[k]\,\overline{h[k]}
 
-Its angle is found by 14 CORDIC steps on 32-bit values and rounded to 1/256 of a turn
-(θ, 0 to 255). The new repetition's samples and channel taps are rotated by θ with a
-table of 4096·cos and 4096·sin rounded half up:
+Its angle θ, in 1/256 of a turn (0 to 255), comes from 14 CORDIC vectoring steps on
+*x* = Re *c* and *y* = Im *c*. The correlation fits in 32 bits, and the steps run on 34
+bits so that the CORDIC's gain of 1.65 cannot overflow. A correlation of zero gives
+θ = 0. Otherwise *z* starts at 0, or at 32,768 with *x* and *y* negated when *x* is
+negative. Step *i* = 0 to 13 turns by the sign *d* of *y* (+1 for *y* ≥ 0, else -1):
+
+.. math::
+
+   x' = x + d\,(y \gg i), \qquad y' = y - d\,(x \gg i), \qquad z' = z + d\,A_i
+
+The arctangents *A*\ :sub:`i` are 8192, 4836, 2555, 1297, 651, 326, 163, 81, 41, 20, 10,
+5, 3 and 1 in 1/65,536 of a turn. After the last step θ = ((*z* + 128) >> 8) mod 256.
+The new repetition's samples and channel taps are rotated by θ with a table of 4096·cos
+and 4096·sin rounded half up:
 
 .. math::
 
@@ -127,8 +138,12 @@ table of 4096·cos and 4096·sin rounded half up:
 
 A rotated 12-bit sample can reach 2,896, so it is clipped back to 12 bits, and sixteen of
 them then sum exactly in 16 bits. The covariance turns with both antennas, as
-G R G\ :sup:`T` with G = diag(rot, rot), computed for each 2x2 block in two rounded
-steps (rotation from the left, then from the right) and clipped to 24 bits.
+G R G\ :sup:`T` with G = diag(rot, rot) and rot = [*C*, -*S*; *S*, *C*]. Each of the three
+2x2 blocks that hold the ten terms is turned in two steps, *T* = rot *M* and then
+*T* rot\ :sup:`T`. Every sum of products in both steps is rounded as (*x* + 2048) >> 12,
+as for the samples, and only the second step's results are clipped to 24 bits. A
+diagonal block gives two off-diagonal results, which rounding can make differ, and the
+one above the diagonal (row 0, column 1 of the block) becomes R01 or R23.
 
 The context keeps 16-bit saturating sums of samples and channel taps and 32-bit
 saturating sums of covariance terms. The last repetition is added too, and the sums are
@@ -141,27 +156,34 @@ context's schedule entry, copied when the command is issued.
 Solver
 ~~~~~~
 
-The solver loads the diagonal with 16 and normalizes the covariance by 4\ :sup:`q`,
-choosing *q* from -1 to 10 so that the largest diagonal term lies between 2\ :sup:`20`
-and 2\ :sup:`22` (a diagonal below 16 can only come from rounding in combined sums, and
-stops at *q* = 10). The normalized terms are clipped to 26 bits. An integer Cholesky
-factor *L* follows, column by column. Each pivot is floored at 1,024 (a noise floor
-40 dB below the strongest branch), its square root is taken (floor), and its reciprocal
-is computed once as ⌊2\ :sup:`20` / *l*\ :sub:`jj`\ ⌋, so the rest of the factor needs
-only multiplications:
+The solver adds 16 to every diagonal term and multiplies the loaded matrix by
+4\ :sup:`q`, or shifts it right by 2 (rounding down) when *q* = -1. *q* is -1 when the
+largest loaded diagonal term is 2\ :sup:`22` or more, and otherwise the least *q* from 0
+to 10 that brings it to 2\ :sup:`20` or more, or 10 if none does. A *q* above 8 needs a
+loaded diagonal below 16, which only rounding in combined sums can give. The normalized
+terms are clipped to 26 bits.
+
+An integer Cholesky factor *L* follows, column by column. Each pivot is floored at 1,024
+(a noise floor 40 dB below the strongest branch), its square root is taken (floor), and
+its reciprocal inv\ :sub:`j` = ⌊2\ :sup:`20` / *l*\ :sub:`jj`\ ⌋ is computed once, so the
+rest of the factor needs only multiplications:
 
 .. math::
 
    l_{ij} = \mathrm{sat}_{13}\Big(\big(R'_{ij} - \textstyle\sum_{k<j} l_{ik} l_{jk}\big)\,
    \mathrm{inv}_j \gg 20\Big)
 
-The whitening matrix is the inverse of *L*, scaled by 2\ :sup:`20`: W\ :sub:`ii` is the
-reciprocal (at most 32,767) and, below the diagonal,
+The whitening matrix is the inverse of *L*, scaled by 2\ :sup:`20`. W\ :sub:`ii` is
+inv\ :sub:`i` clipped to 32,767, and below the diagonal
 
 .. math::
 
    W_{ij} = \mathrm{sat}_{16}\Big(\big(-\textstyle\sum_{k=j}^{i-1} l_{ik} W_{kj}\big)\,
    \mathrm{inv}_i \gg 20\Big)
+
+The factors inv\ :sub:`j` and inv\ :sub:`i` of these two formulas are not clipped. A pivot
+at its floor gives *l*\ :sub:`jj` = 32 and a reciprocal of 32,768, which only
+W\ :sub:`jj` holds as 32,767.
 
 The whitening shift is sh = 16 - *q*, which brings the noise of every whitened branch to
 a standard deviation of 16 whatever the input level.
@@ -210,8 +232,9 @@ decision bit a state and step goes to the traceback SRAM.
 
 After each step the best metric among states whose oldest bit (symbol *n* - 3) is 0 and
 among those where it is 1 is found by a pairwise tree, and the difference Δ is kept for
-that symbol. After symbol 169 the traceback starts from the best state and gives every
-decided bit. A soft bit is then
+that symbol. After symbol 169 the traceback starts from the best state, the better of the
+two trees' winners, and gives every decided bit. In the trees and in that choice a tie
+keeps the lower state number. A soft bit is then
 
 .. math::
 
@@ -256,7 +279,7 @@ Throughput
 
 One burst buffer is read by the mac while ingress, staging, combiner and solver work on
 the other. The mac binds: with ``LANES`` = 4 it takes 170 x 8 + about 100 cycles, against
-about 1,000 cycles of work ahead of it (ingress 170, staging about 250, combiner up to
+about 1,000 cycles of work ahead of it (ingress 174, staging about 250, combiner up to
 360, solver about 200), which the second buffer hides. The requirement is one burst
 every 2,885 cycles (192 bursts in a 4.615 ms frame at 120 MHz). The bench measures the
 mean interval between accepted input bursts with the source always ready and the sink
