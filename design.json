@@ -92,7 +92,8 @@
    "+test=power",
    "+test=backpressure",
    "+test=registers",
-   "+test=latency"
+   "+test=latency",
+   "+test=staging_fields"
   ],
   "defines": [
    "FUNCTIONAL"

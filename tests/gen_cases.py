@@ -1355,13 +1355,147 @@ def gen_latency():
     return case
 
 
+# Fields taken at staging
+
+# Cycles after a burst's TLAST at which it starts staging and at which the trellis takes its header:
+# for a burst that finds the block idle, for one that follows another back to back, and for the last
+# repetition of a block of two. A CONTROL write that the script starts after WAIT_SENT and a wait of
+# n cycles acts n + WRITE_DELAY cycles after the TLAST, and an aresetn puts in the reset values at
+# n + RESET_DELAY, give or take a cycle of aclk phase. The model has no timing, so these are the
+# RTL's cycles, read from its simulation.
+WINDOW_ALONE = (18, 624)
+WINDOW_BEHIND = (102, 2365)
+WINDOW_LAST = (18, 1996)
+WRITE_DELAY = 4
+RESET_DELAY = 6
+MARGIN = 30
+
+
+def wait_into(at, window, delay=WRITE_DELAY):
+    """The wait after WAIT_SENT that makes a change act at cycle at, well inside window."""
+    assert window[0] + MARGIN <= at <= window[1] - MARGIN, (at, window)
+    return at - delay
+
+
+def tsc_burst(case, rng, tsc, carrier, timeslot, snr_db=18.0):
+    words, _ = make_burst(rng, tsc, Channel(rng, 1.5), snr_db)
+    return case.add_burst(words, source.tuser(carrier, timeslot, 0, rng.randrange(16)))
+
+
+def checked(case, burst_id, other_shift):
+    """Models a burst whose output must change if it were scaled by other_shift."""
+    scratch = copy.deepcopy(case.dev)
+    scratch.soft_shift = other_shift
+    offset, length, tuser = case.bursts[burst_id]
+    other, _ = scratch.burst(case.beats[offset:offset + length], tuser)
+    expect = case.run_model(burst_id)
+    assert other != case.expects[expect][1:], (burst_id, other_shift)
+    return expect
+
+
+def gen_staging_fields():
+    """CONTROL writes and an aresetn between a burst's staging and its trellis header."""
+    case = Case("staging_fields")
+    rng = source.make_rng(1313)
+    setup(case, tsc=1, soft_shift=2, power=False)
+
+    # a write just after staging starts, then one just before the header
+    for old, new, at in (((1, 2), (6, 7), WINDOW_ALONE[0] + 40), ((6, 7), (3, 4), WINDOW_ALONE[1] - 40)):
+        burst_id = tsc_burst(case, rng, old[0], 4, 2)
+        case.op("BURST", burst_id)
+        case.op("EXPECT", checked(case, burst_id, new[1]))
+        case.op("WAIT_SENT")
+        case.op("WAIT_CLK", wait_into(at, WINDOW_ALONE))
+        case.set_control(tsc=new[0], soft_shift=new[1])
+        burst_id = tsc_burst(case, rng, new[0], 5, 2)
+        case.op("BURST", burst_id)
+        case.op("EXPECT", checked(case, burst_id, old[1]))
+        case.settle()
+
+    # A write between the staging of two bursts back to back. The first keeps the old fields although
+    # its header comes after the write, and the second, received before the write, takes the new ones.
+    ahead = tsc_burst(case, rng, 3, 6, 3)
+    behind = tsc_burst(case, rng, 5, 7, 3)
+    case.op("BURST", ahead)
+    case.op("EXPECT", checked(case, ahead, 6))
+    case.op("BURST", behind)
+    case.op("WAIT_SENT")
+    case.op("WAIT_CLK", wait_into(50, (0, WINDOW_BEHIND[0])))
+    case.set_control(tsc=5, soft_shift=6)
+    case.op("EXPECT", checked(case, behind, 4))
+    case.settle()
+
+    # a write in the long window of a burst that waits behind another
+    ahead = tsc_burst(case, rng, 5, 6, 3)
+    behind = tsc_burst(case, rng, 5, 7, 3)
+    case.send(ahead)
+    case.op("BURST", behind)
+    case.op("EXPECT", checked(case, behind, 8))
+    case.op("WAIT_SENT")
+    case.op("WAIT_CLK", wait_into(1200, WINDOW_BEHIND))
+    case.set_control(tsc=2, soft_shift=8)
+    case.send(tsc_burst(case, rng, 2, 8, 3))
+    case.settle()
+
+    # An aresetn after the second of two bursts has been received and before it starts staging. The
+    # first keeps its fields and the second takes the reset values. A write of byte 0 alone enables
+    # the block again, with a new tsc and soft_shift still at its reset value. That write waits until
+    # the second burst has started staging, or the burst would take its tsc.
+    case.set_control(tsc=7, soft_shift=8)
+    ahead = tsc_burst(case, rng, 7, 9, 4)
+    behind = tsc_burst(case, rng, 0, 10, 4)
+    case.op("BURST", ahead)
+    case.op("EXPECT", checked(case, ahead, 2))
+    case.op("BURST", behind)
+    case.op("WAIT_SENT")
+    case.op("WAIT_CLK", wait_into(45, (0, WINDOW_BEHIND[0]), RESET_DELAY))
+    case.op("RESET", (8 << 16) | ARESETN, [POST_NONE << 60])
+    aresetn_model(case)
+    case.op("EXPECT", checked(case, behind, 8))
+    case.read(CONTROL)
+    case.op("WAIT_CLK", 150)
+    case.write(CONTROL, control_word(enable=1, power=0, tsc=4), strb=0x1)
+    case.send(tsc_burst(case, rng, 4, 11, 4))
+    case.settle()
+    case.read(CONTROL)
+
+    # A block of two with a write between its repetitions and another once the last one has started
+    # staging. Each repetition is staged with its own tsc, and the block takes the soft_shift of the
+    # last. The last repetition is sent after the first write, so it starts staging well after it.
+    case.schedule(15, 12, 2, 1)
+    case.set_control(tsc=2, soft_shift=3)
+    case.power(True)
+    channel = Channel(rng, 1.5)
+    bits = source.burst_bits(rng, 2)
+    repetitions = []
+    for rep, tsc in enumerate((2, 5)):
+        bits[model.TSC_START:model.TSC_START + len(model.TSC[tsc])] = model.TSC[tsc]
+        words, _ = make_burst(rng, tsc, channel, 12.0, bits=list(bits))
+        repetitions.append(case.add_burst(words, source.tuser(12, 5, rep, rng.randrange(16))))
+    assert case.send(repetitions[0]) is None
+    case.op("WAIT_SENT")
+    case.op("WAIT_CLK", wait_into(100, (WINDOW_ALONE[0], math.inf)))
+    case.set_control(tsc=5, soft_shift=6)
+    case.op("BURST", repetitions[1])
+    case.op("EXPECT", checked(case, repetitions[1], 9))
+    case.op("WAIT_SENT")
+    case.op("WAIT_CLK", wait_into(900, WINDOW_LAST))
+    case.set_control(tsc=1, soft_shift=9)
+    case.send(tsc_burst(case, rng, 1, 13, 6))
+    case.settle()
+    assert case.dev.counters["blocks_combined"] == 1 and case.dev.counters["bursts_out"] == 14
+    case.save()
+    return case
+
+
 def main():
     os.makedirs(OUT, exist_ok=True)
     for name in os.listdir(OUT):
         if name.endswith(".hex"):
             os.remove(os.path.join(OUT, name))
     cases = [gen_workload(), gen_single(), gen_combine(), gen_midblock(), gen_resets(), gen_reset_length(),
-             gen_drain(), gen_power(), gen_backpressure(), gen_registers(), gen_latency()]
+             gen_drain(), gen_power(), gen_backpressure(), gen_registers(), gen_latency(),
+             gen_staging_fields()]
     for case in cases:
         print(f"{case.name:14s} bursts {len(case.bursts):4d}  outputs {len(case.expects):4d}  "
               f"script words {len(case.script):5d}")
