@@ -23,6 +23,7 @@ copy plays its own cases although sign-off runs it from the project's root.
 | `+test=backpressure` | random `m_axis_tready`, a 15,000-cycle stall of the sink, input gaps, slow AXI4-Lite response ready, single and combined bursts | |
 | `+test=registers` | reset values, every RW field in all AW/W orders and byte strobes, read-only and unmapped addresses, counters cleared by a write, a write and a read of one register at once, `CONTROL.enable`; `test_mode` with `scan_en` low while on: registers reachable with `aresetn` high, `s_axis_tready` low one `clk` edge after `rst_n` falls and a waiting `RVALID` dropped one `aclk` edge after `aresetn` falls, then a reset of both domains and a burst; then the counter clears below | |
 | `+test=latency` | the cycle of the first beat of every burst accepted and sent, against the RTL's own timing: a single burst and a block of three repetitions (FIRST, ADD, LAST) with the block idle before each, then two blocks and two single bursts back to back, so that the end of each command decides when a burst buffer is free again | |
+| `+test=staging_fields` | `CONTROL` writes and an `aresetn` between a burst's start of staging and the trellis taking its header: a write 40 cycles after a lone burst starts staging and one 40 cycles before its header; a write between the staging of two bursts back to back and one in the long window of a burst waiting behind another; an `aresetn` after a second burst is received and before it starts staging, then byte 0 alone enabling the block again; a block of two with a write between its repetitions, each repetition with its own TSC, and another write after the last one has started staging | |
 
 Apart from the counter clears at the register port, only `latency` checks timing to the
 cycle. The model has no timing, so its expected cycles
@@ -94,6 +95,46 @@ because the phases would then miss clear edges. The train holds the register por
 The run takes about 430,000 `clk` cycles. With the clear moved to the first `clk` edge of
 the write's `aclk` cycle, `registers` fails on the reads in the write's cycle and on most
 trains, and every other run passes.
+
+## Fields taken at staging
+
+A burst takes `tsc` and `soft_shift` at the `clk` edge at which it starts staging, so a
+`CONTROL` write or an `aresetn` after that edge acts only from the next burst. The
+`staging_fields` run checks every burst bit-exact against the model with the fields it
+should have: those in force when it started staging, the reset values (TSC 0, soft_shift 2)
+for a burst received before an `aresetn` but staged after it, and for a combined block the
+soft_shift of its last repetition.
+
+The model has no timing, so the generator models the bursts in the order in which they
+start staging and places each register change by the RTL's cycles, counted from a burst's
+TLAST. A burst that finds the block idle starts staging 18 cycles after its TLAST and the
+trellis takes its header at 624; a burst right behind another starts at 102 and reaches the
+trellis at 2,365; the last repetition of a block of two starts at 18 and reaches it at 1,996.
+Every change lands at least 30 cycles from both ends of its window, 39 at the closest, so
+that no outcome hangs on one cycle. The run does not check these cycles itself. A pipeline
+change that moves them would most likely also move first beats that `latency` checks to the
+cycle, and the windows should then be measured again. The generator also checks that each
+burst's output would change under the soft_shift on the other side of the change, because
+at these bursts' levels a small soft_shift clips every soft bit at 127, and two such values
+give the same output.
+
+With `soft_shift` taken when the trellis takes the header instead of when staging starts,
+the run fails on one output of each step, and every other run still passes:
+
+```
+ERROR 24331000 cycle 2920: output 0 differs from the model
+ERROR 64501000 cycle 7740: output 2 differs from the model
+ERROR 104671000 cycle 12560: output 4 differs from the model
+ERROR 160617000 cycle 19273: output 7 differs from the model
+ERROR 200845000 cycle 24100: output 9 differs from the model
+ERROR 271134000 cycle 32534: output 12 differs from the model
+14 outputs checked against the model
+BENCH FAIL 24 errors
+```
+
+Each output also reports its first three differing beats. On the RTL as it stands the run
+gives `14 outputs checked against the model` and `BENCH PASS` in about 34,700 `clk` cycles,
+under half a second.
 
 ## Mutants no port test reaches
 
