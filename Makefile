@@ -203,9 +203,9 @@ ci-flow:
 	$(MAKE) check-floorplan STAGE=place CHECK_FLOORPLAN_ARGS="--level camogli_cmb"
 	$(MAKE) check-floorplan STAGE=gp CHECK_FLOORPLAN_ARGS="--level camogli_eq"
 
-# Early sign-off of both levels' constraints and taps, by default on the databases that CI builds
-# and the partition's views from its placed database
-CMB_EARLY_ODB ?= $(CMB_RESULTS)/2_floorplan.odb
+# Early sign-off of both levels' constraints and taps, by default on the databases that CI places.
+# The partition's has its scan chains stitched, and the top reads the partition's views from it.
+CMB_EARLY_ODB ?= $(CMB_RESULTS)/3_place.odb
 EQ_EARLY_ODB ?= $(EQ_RESULTS)/3_3_place_gp.odb
 .PHONY: signoff-early
 EARLY_CMB_VIEWS ?= base
