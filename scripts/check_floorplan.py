@@ -184,13 +184,13 @@ def check_macros(report, level, block, targets, stage):
         misses = []
         for edge, width in halo.items():
             if outer[edge]:
-                limit, kind = 0.0, "outer"
+                target, kind = 0.0, "outer"
             elif edge == pin_edge:
-                limit, kind = targets["pin_halo_um"], "pin"
+                target, kind = targets["pin_halo_um"], "pin"
             else:
-                limit, kind = targets["back_halo_um"], "back"
-            if width > limit + 0.01:
-                misses.append(f"{edge} ({kind}) {width:.2f} > {limit}")
+                target, kind = targets["back_halo_um"], "back"
+            if abs(width - target) > 0.01:
+                misses.append(f"{edge} ({kind}) {width:.2f} {'>' if width > target else '<'} {target}")
         text = ", ".join(f"{edge} {width:.1f}" for edge, width in halo.items())
         report.result(level, f"keep-out {name}", not misses, "; ".join(misses) if misses else f"{text} um")
 
