@@ -210,9 +210,10 @@ CMB_EARLY_ODB ?= $(CMB_RESULTS)/3_place.odb
 EQ_EARLY_ODB ?= $(EQ_RESULTS)/3_3_place_gp.odb
 .PHONY: signoff-early
 EARLY_CMB_VIEWS ?= base
+EARLY_JOBS ?= 8
 signoff-early:
-	signoff run signoff/camogli_cmb.toml --early $(CMB_EARLY_ODB)
-	signoff run signoff/camogli_eq.toml --early $(EQ_EARLY_ODB) -D cmb_views=$(EARLY_CMB_VIEWS)
+	signoff run signoff/camogli_cmb.toml --early $(CMB_EARLY_ODB) -j $(EARLY_JOBS)
+	signoff run signoff/camogli_eq.toml --early $(EQ_EARLY_ODB) -D cmb_views=$(EARLY_CMB_VIEWS) -j $(EARLY_JOBS)
 
 # Floorplan targets held against the placed (or floorplanned) databases of both levels
 STAGE ?= place
