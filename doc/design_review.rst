@@ -7,8 +7,9 @@ test or run that now covers it. Rows DR13 to DR16 come from a second reading of 
 Rows DR17 to DR21 come from the review of the release 1.1 plan, which adds clock gating
 (*Camogli-EQ plan*, section Clock gating), and rows DR22 to DR34 from a second reading of
 it against the RTL before the RTL was changed. Rows DR35 to DR39 come from the review of
-the release 1.2 plan, which makes the status counters clear on write as an ECO on release
-1.1's routed top level (*Camogli-EQ plan*, section Counter clears). Bench runs are named
+the release 1.2 plan, which makes the status counters clear on write (*Camogli-EQ plan*,
+section Counter clears), and rows DR40 to DR43 from a reading of the RTL, the grid and the
+CI checks against the requirements. Bench runs are named
 by their plusargs (``+test=NAME``) and listed in *Testbench runs*. Sign-off's bench and
 gate simulation groups passed at both levels in run 27, the ``make signoff`` that signs
 off the block.
@@ -386,6 +387,36 @@ off the block.
        cells locked (``repair_design``, setup and hold repair) before the incremental
        route. New flops join only leaves with fewer than 8 sinks.
      - ``electrical`` and timing in the ECO's sign-off
+   * - DR40
+     - A ``CONTROL`` write 35 cycles after a burst starts staging (tsc 1, soft_shift 2 to
+       tsc 6, soft_shift 7): the burst is staged with tsc 1 but scaled with soft_shift 7,
+       because the trellis loaded ``soft_shift`` at its header, about 600 cycles later.
+       ``aresetn`` in that window did the same.
+     - medium
+     - The scheduler takes ``soft_shift`` for each burst buffer at the edge at which staging
+       takes ``tsc``, and the mac hands it to the trellis with the burst's header.
+     - bench ``staging_fields`` (fails on the RTL before the fix)
+   * - DR41
+     - The VDD taps at 50, 70 and 90% of the die fell on the partition's ground strap
+       centres, the same points as the VSS taps there, so a chip that lands them shorts
+       VDD to VSS.
+     - high
+     - Those three taps, which carry no current, move a quarter pitch east into the gap
+       between the partition's straps, 20.35 um from their ground taps.
+     - ``make check-taps`` in CI and in ``make signoff`` (``check-taps-bad`` on the old
+       points)
+   * - DR42
+     - CI's early sign-off read the partition's floorplan database, whose scan chains are
+       not stitched, so a missing scan port budget passed every landing.
+     - medium
+     - CI's early sign-off reads the partition's placed database.
+     - ``make signoff-early`` in CI
+   * - DR43
+     - A macro keep-out narrowed from 20 to 10 um passed the floorplan check, which failed
+       only a keep-out wider than its target.
+     - medium
+     - The check fails a keep-out that differs from its target either way.
+     - ``make check-floorplan-bad`` (a narrowed keep-out among its faults)
 
 The same check recomputed and found sound the SRAM area (1.464 mm2), the first outline
 (3.95 mm2 at 4.99:1), the crossing of the strip (about 0.44 ns/mm buffered), the

@@ -278,7 +278,8 @@ bridges run every 81.4 um from the top level's last ground strap onto it, which 
 two ground grids in metal. The top level also repeats the partition's TopMetal1 straps as
 its own VDD_CMB and VSS pins, so that its abstract carries both supplies over the east.
 
-Each tap is one feed point at mid-height (489.51 um) on its strap:
+The chip's taps are listed in ``flow/taps.toml``. Each is one feed point at mid-height
+(489.51 um) on a strap of its own net:
 
 .. list-table::
    :header-rows: 1
@@ -301,9 +302,16 @@ Each tap is one feed point at mid-height (489.51 um) on its strap:
      - 2,319.9, 3,052.5, 3,785.1, 4,517.7
      - 366.3, 1,098.9, 1,831.5, 2,564.1
 
-The VDD taps at 50, 70 and 90% land over the partition, where there is no VDD metal,
-and stay unused. Each level is fed only at the taps over its own area, so the two VSS
-drops add at the boundary, and each level's limit is 0.8% on every rail (9.6 mV at 1.2 V).
+The other three VDD taps land over the partition, where there is no VDD metal, and stay
+unused. The partition's ground straps lie at 50, 70 and 90% of the die, so these taps
+stand a quarter pitch east of them, at 2,462.35, 3,439.15 and 4,415.95 um, in the gap
+before the next VDD_CMB strap. A VDD via placed there touches no metal of the block, and
+each of them has its ground tap 20.35 um to the west. ``make check-taps``
+(``scripts/check_taps.py``) reads both levels' TopMetal1 straps from their databases and
+fails a tap that lies on metal of another net, a fed tap off its own strap, a VDD tap
+with no ground tap within half a pitch, and sign-off sources that differ from the tap
+list. Each level is fed only at the taps over its own area, so the two VSS drops add at
+the boundary, and each level's limit is 0.8% on every rail (9.6 mV at 1.2 V).
 
 Metal5 ties
 ~~~~~~~~~~~

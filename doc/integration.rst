@@ -165,8 +165,8 @@ Supply taps
 -----------
 
 The chip lands its supply from TopMetal2 on the block's TopMetal1 straps, one feed point
-per tap at mid-height (y = 489.51 um), each on the strap of its own net. Sign-off measured
-the block's IR drop with exactly these feed points as its sources.
+per tap at mid-height (y = 489.51 um), each tap that carries current on a strap of its own
+net. Sign-off measures the block's IR drop with exactly these feed points as its sources.
 
 .. list-table::
    :header-rows: 1
@@ -181,8 +181,8 @@ the block's IR drop with exactly these feed points as its sources.
      - 488.4, 1,465.2
      - feeds the top level
    * - VDD
-     - 50, 70, 90%
-     - 2,442, 3,418.8, 4,395.6
+     - 50.4, 70.4, 90.4%
+     - 2,462.35, 3,439.15, 4,415.95
      - none, unused
    * - VSS
      - beside the VDD taps
@@ -197,10 +197,11 @@ the block's IR drop with exactly these feed points as its sources.
      - 2,319.9, 3,052.5, 3,785.1, 4,517.7
      - partition
 
-The VDD taps at 50, 70 and 90% lie over the partition, where there is no VDD metal at all,
-and carry no current. Note that they fall on the same x as the VSS taps there, whose
-straps are the partition's ground. The chip must therefore place no VDD via at those three
-points, or it shorts VDD to VSS.
+The VDD taps over the partition carry no current, since there is no VDD metal there.
+They lie in the gaps between the partition's TopMetal1 straps, 20.35 um east of the VSS
+taps at 50, 70 and 90%, so a VDD via at any of them touches no metal of the block.
+``make check-taps`` holds every point in this table to the straps of both levels'
+databases and to the sign-off sources.
 
 Current from the two VDD taps reaches the other VDD straps of the top level only through
 the Metal1 rails, since no TopMetal1 joins the straps. The flow therefore adds Metal5 ties

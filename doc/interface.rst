@@ -6,8 +6,10 @@ soft bits is in the plan (see *Camogli-EQ plan*, section Datapath) and in the re
 model, which is bit-exact. Everything here can be checked from the ports.
 
 Two releases are described. Release 1.2 has the ports, cycle timing and registers of
-release 1.1 with two exceptions: ``ID`` reads a new value, and a write to a status
-counter clears it (section Registers).
+release 1.1 with three exceptions: ``ID`` reads a new value, a write to a status counter
+clears it, and ``soft_shift`` is taken for a burst when the burst starts staging (section
+Registers). Release 1.1 takes ``soft_shift`` later, when the burst reaches the trellis, so
+a change made while a burst is staging or waiting can scale that burst.
 
 Ports
 -----
@@ -185,7 +187,7 @@ blank where a register is the same in both releases.
      - ``CONTROL``
      - RW
      - [0] enable (0), [1] cmb_power_request (0), [6:4] tsc (0), [11:8] soft_shift (2)
-     -
+     - soft_shift taken when a burst starts staging
    * - 0x008
      - ``STATUS``
      - RO
@@ -256,8 +258,9 @@ The AXI4-Lite slave takes the write address and the write data in either order o
 together, and one write and one read at a time. BVALID and RVALID stay high until
 accepted. A read and a write of one register accepted in the same ``aclk`` cycle return
 the value before the write. ``aresetn`` takes effect within two ``aclk`` cycles of its
-fall, and from then until two cycles after its rise the slave accepts nothing and all its
-valid outputs are low.
+fall. From then on the slave accepts nothing and all its valid outputs are low, until the
+fourth ``aclk`` edge that samples ``aresetn`` high, which is the first that can take an
+address.
 
 A counter clear takes effect at the ``aclk`` edge at which BVALID rises for the write.
 That is also the edge at which the read data is taken for a read accepted in the same
@@ -405,12 +408,14 @@ both levels' final netlists by the sequencing simulation of runs 27 and 42. Not 
 capture (``test_mode`` 1, ``scan_en`` 0), which no bench or sign-off mode covers, and any
 bench on the hand-off views.
 
-Release 1.2 is checked by its own version of the testbench, whose register run
+Release 1.2 is checked by the testbench of this tree, whose register run
 (``+test=registers``) ends with the counter clears: the strobes that clear and those that
-do not, pairs of a read and a write in one cycle, trains of such pairs while
-each counter counts, and ``aresetn`` and ``rst_n`` swept over a counter write (*Testbench
-runs* of release 1.2, section Counter clears). Up to the first read of ``ID`` or write to
-a counter, every run must give release 1.1's value on every output port at every clock
-edge (``make compare-eco``, see *Camogli-EQ plan*, section Counter clears). Release 1.2's
-sign-off runs the bench on its RTL and on both netlists, and passes with it in run 46
-(``signoff run signoff/camogli_eq_eco.toml`` on the ECO stage's database of run 45).
+do not, pairs of a read and a write in one cycle, trains of such pairs while each counter
+counts, and ``aresetn`` and ``rst_n`` swept over a counter write (*Testbench runs*, section
+Counter clears). Its run ``+test=staging_fields`` writes ``CONTROL`` and asserts
+``aresetn`` after bursts have started staging and before their output, alone, behind
+another burst and in a combined block. Each run must give release 1.1's value on every
+output port at every clock edge up to its first read of ``ID``, write to a counter or
+change of ``soft_shift`` after its first beat (``make compare-release``, see *Camogli-EQ
+plan*, section Comparison with release 1.1). Release 1.2's sign-off runs the bench on its
+RTL and on both netlists in run 50 (``make signoff`` at 374c555).

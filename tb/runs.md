@@ -269,21 +269,26 @@ Partition:
 
 ## Release comparison
 
-`make compare-release` checks that a new release's RTL behaves as release 1.0's at the
-ports. It builds this bench twice, on the RTL of a reference commit (a5ce133 unless
-`COMPARE_REFERENCE` names another, its file list from that commit's `design.json`) and on
-the working tree's, with `tb/port_trace.sv` bound into `camogli_eq`. Both builds take the
-options of `tb/run_bench.sh`, one simulation thread and `+verilator+seed+1`. Every run of
-the list is played on both, and the value of every port at every rising edge of `clk` and
-`aclk`, as a flop outside the block would take it, is compared line by line. It passes
-only if all 12 traces are the same and both builds end every run with `BENCH PASS`; a run
-that cannot build or run, or a trace cut short, fails it. On today's RTL, which is release
-1.0's, it takes 67 to 74 s, about 50 s of it building both.
+`make compare-release` checks that release 1.2 behaves as release 1.1 (b2c7ebc, or the
+commit that `COMPARE_REFERENCE` names) at the ports. It builds the reference commit's RTL
+with that commit's own bench and cases, and the working tree's RTL with this bench and its
+cases, each with `tb/port_trace.sv` bound into `camogli_eq`. Both builds take the options
+of `tb/run_bench.sh`, one simulation thread and `+verilator+seed+1`. Every run of the
+reference's list is played on both, and the value of every port at every rising edge of
+`clk` and `aclk`, as a flop outside the block would take it, is compared line by line up
+to the run's cut: the first accepted read of `ID`, write to a counter, or change of
+`CONTROL.soft_shift` (by a write or by `aresetn`) after `s_axis` has taken a beat. Up to
+the cut the traces must be the same, and both builds must end every run with `BENCH PASS`;
+a run that cannot build or run, or a trace cut short, fails it. A run that only this bench
+has (`staging_fields`) must pass on the working tree. `scripts/compare_releases.sh`
+without `OWN_BENCH` builds both sides with this bench instead, as release 1.1 was compared
+with release 1.0.
 
-`make compare-release-bad` shows it failing on `tests/cases/compare_late.sed`, which makes
-the read address register of `eq_regs` load one `aclk` edge late, as a late clock-gate
-enable would: every run then differs first on `s_axil_rdata`. If clock gating rewrites
-that line, the sed changes nothing, the target fails, and the sed needs another line.
+`make compare-release-bad` shows it failing on `tests/cases/compare_late.sed`, which opens
+the trellis's traceback gate one `clk` edge late, and `make compare-clear-bad` on
+`tests/cases/compare_clear_early.sed`, a counter clear that any register write sets. If a
+change rewrites the line a sed matches, the sed changes nothing, the target fails, and the
+sed needs another line. `make compare-cut-bad` tests each kind of cut on hand-made traces.
 
 The comparison is stricter than the bench. With the partition held in reset one `aclk`
 cycle longer at power-up (`RESET_CYCLES` of 9), all 12 runs still give `BENCH PASS`, and
