@@ -688,7 +688,7 @@ happens, and allows differences after it:
   its first beat, since release 1.1 let such a change act on a burst that was staging.
 
 A run that only release 1.2's bench has (``staging_fields``) is judged by that bench alone.
-The comparison's failing cases are the traceback gate opening one edge late (``make
+The comparison's failing cases are the trellis's bias gate opening one edge late (``make
 compare-release-bad``) and a clear that any register write sets (``make
 compare-clear-bad``), and ``make compare-cut-bad`` tests each kind of cut on hand-made
 traces.

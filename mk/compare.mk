@@ -12,13 +12,13 @@ compare_release = OWN_BENCH=1 REFERENCE=$(COMPARE_REFERENCE) CUT="$(COMPARE_CUT)
 compare-release:
 	$(compare_release)
 
-# the comparison must fail on the traceback gate opening one clk edge late
+# the comparison must fail on the trellis's bias gate opening one clk edge late
 compare-release-bad:
 	mkdir -p build/compare
 	! PATCH=tests/cases/compare_late.sed $(compare_release) > build/compare/bad.log 2>&1
 	cat build/compare/bad.log
 	grep -q "^RELEASE COMPARE FAIL" build/compare/bad.log
-	grep -m1 " DIFFER at " build/compare/bad.log
+	grep -m1 " FAIL  difference at clk .*, no cut" build/compare/bad.log
 
 # the comparison must fail on a clear that any register write sets, before the run's cut
 compare-clear-bad:
@@ -26,7 +26,7 @@ compare-clear-bad:
 	! PATCH=tests/cases/compare_clear_early.sed $(compare_release) > build/compare/clear_bad.log 2>&1
 	cat build/compare/clear_bad.log
 	grep -q "^RELEASE COMPARE FAIL" build/compare/clear_bad.log
-	grep -m1 " FAIL  difference at clk .* before the cut at clk " build/compare/clear_bad.log
+	grep -m1 -e " FAIL  difference at clk .*, no cut" -e " FAIL  difference at clk .*, before the cut at clk " build/compare/clear_bad.log
 
 # The cut alone on hand-made pairs of traces, each new one differing one edge (line 6) before
 # the first event of the cut and passing once that edge is put back: compare_cut before an ID

@@ -1,3 +1,4 @@
-# Emulates a clock gate enable one clk edge late: the trellis's traceback gate loses trace_start and
-# opens only once trace_active is set, so traceback walks back from the previous burst's end state.
-s/^    \.enable(trace_start || trace_active || output_active),$/    .enable(trace_active || output_active),/
+# Emulates a clock gate enable one clk edge late: the trellis branch unit's bias gate loses start
+# and opens only once the walk is under way, so the walk's first step is lost and every burst's
+# bias terms are wrong.
+s/^    \.enable(start || !done),$/    .enable(!done),/

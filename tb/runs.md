@@ -285,7 +285,8 @@ without `OWN_BENCH` builds both sides with this bench instead, as release 1.1 wa
 with release 1.0.
 
 `make compare-release-bad` shows it failing on `tests/cases/compare_late.sed`, which opens
-the trellis's traceback gate one `clk` edge late, and `make compare-clear-bad` on
+the trellis's bias gate one `clk` edge late (every run then fails, eight of them on
+`m_axis_tdata` before any cut), and `make compare-clear-bad` on
 `tests/cases/compare_clear_early.sed`, a counter clear that any register write sets. If a
 change rewrites the line a sed matches, the sed changes nothing, the target fails, and the
 sed needs another line. `make compare-cut-bad` tests each kind of cut on hand-made traces.
