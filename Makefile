@@ -290,3 +290,4 @@ include mk/doc.mk
 include mk/gates.mk
 include mk/compare.mk
 include mk/power.mk
+include mk/eco.mk

@@ -92,8 +92,7 @@
    "+test=power",
    "+test=backpressure",
    "+test=registers",
-   "+test=latency",
-   "+test=staging_fields"
+   "+test=latency"
   ],
   "defines": [
    "FUNCTIONAL"

@@ -595,16 +595,20 @@ Release 1.2 lets software clear the eight status counters by writing them. The s
 firmware reads the counters once a frame and needs to restart them without a reset. In
 release 1.1 only ``rst_n`` clears them, and that also drops every burst in flight. In
 release 1.2 a write to a counter that enables byte 0 or byte 1 clears it, and ``ID`` reads
-0xCA0E0102 so that software can tell the releases apart. Release 1.2 also takes
-``soft_shift`` for each burst when the burst starts staging (section Soft-bit scaling of a
-burst). Nothing else changes at the ports or registers, and the partition's RTL is release
-1.1's. The behaviour seen from the ports is in *Camogli-EQ interface*, sections Registers
-and Where requests meet.
+0xCA0E0102 so that software can tell the releases apart. Nothing else changes at the ports
+or registers, and the combining partition is release 1.1's, byte for byte. The behaviour
+seen from the ports is in *Camogli-EQ interface*, sections Registers and Where requests
+meet.
 
-Release 1.2 is built from its RTL like release 1.1, through the whole flow at both levels.
-The counter clears were first put into release 1.1's routed top level as a functional ECO.
-That stage, its patches and its sign-off configuration are kept in ``eco/counter_clear/``
-and run at commit 53d2214, but no target builds them now.
+Release 1.2 is a functional ECO on release 1.1's routed top level, and release 1.1
+(b2c7ebc) is its reference. Release 1.1's RTL, testbench, constraints and flow scripts
+stay as they are, so ``make`` still rebuilds release 1.1's database. The change lives in
+``eco/counter_clear/`` as patches to the RTL, to the testbench (new ``ID``, four script
+opcodes and the new tests at the end of the ``registers`` run) and to the reference model
+and case generator, beside the ECO stage's script. ``scripts/eco_apply.sh`` applies the
+patches to copies of the sources in ``build/eco/counter_clear/src`` and generates the cases
+again there. The patched RTL is synthesized with release 1.1's settings (flow variant
+``counter_clear``), for equivalence and as the reference netlist of the layout patch.
 
 Clear timing
 ~~~~~~~~~~~~
@@ -653,12 +657,126 @@ gate enable. These are ordinary synchronous paths from ``aclk`` to ``clk``, whic
 constraints time as one ``clk`` period like every path between the two clocks (section
 Clocks and resets), so they need no exception.
 
-Register and clock tree
-~~~~~~~~~~~~~~~~~~~~~~~
+Registers, clock tree and scan
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-``clear_seen`` is the only new register, and no ``aclk`` register is added. It sits on the
-ungated ``clk`` tree with the counters' event registers, and scan puts it on a ``clk``
-chain like every other top-level register.
+``clear_seen`` is the only new register, and no ``aclk`` register is added. A new register
+is clocked from its own clock's tree and put on a scan chain of the same clock. It may
+join only a tree leaf with fewer than 8 sinks, so that the leaf stays within the fanout
+limit. ``clear_seen`` is placed among the
+counters' event registers, takes its reset from one of their reset nets, and joins a leaf
+of the ungated ``clk`` tree that had 4 sinks (5 with it). On scan it ends chain 5, which
+had 956 flops, so the chains stay within one flop of each other.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 12 26 40
+
+   * - chains
+     - clock
+     - release 1.1
+     - release 1.2
+   * - 0 to 6, top level
+     - ``clk``
+     - 956 or 957
+     - 957, 956, 957, 956, 957, 957, 956
+   * - 7, top level
+     - ``aclk``
+     - 455
+     - 455
+   * - 8 to 11, partition
+     - ``clk``
+     - 602 or 603
+     - 603, 603, 603, 602
+
+The longest chain still takes 957 shift cycles.
+
+Layout patch
+~~~~~~~~~~~~
+
+The ECO stage (``make eq-clear``, ``eco/counter_clear/eco.tcl``) starts from the top
+database that release 1.1 signs off, after both rounds of its own ECO stage (see
+*Camogli-EQ floorplan*, section ECO stage). It patches the layout at the pins that change
+rather than copying whole cones of the new netlist. A copied cone would replace each
+counter's incrementer, removing about 31 cells and adding 47 for each counter, which is
+about 624 changes before the decode, the gate enable, the ``ID`` bit and any buffers.
+Patched at the pins, each counter flip-flop keeps its incrementer and gets one gate ahead
+of its D pin. When a counter is cleared, its next value is its event flag, so bit 0 takes
+the event and bits 1 to 15 take 0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 10 60
+
+   * - part
+     - cells
+     - what it is
+   * - counter bits
+     - 128
+     - for bits 1 to 15 an AND2 of the old D and the counter's active-low clear, for bit 0 a
+       MUX2 that takes the event flag while the counter is cleared
+   * - active-low clears
+     - 8
+     - a NAND2 of each counter's decode and ``clear_seen``
+   * - clear decode
+     - 21
+     - from ``aw_held``, ``w_held``, ``write_word`` and the strobes of bytes 0 and 1
+   * - ``clear_seen``
+     - 1
+     - a scan flip-flop on the ungated ``clk`` tree
+   * - gate enable
+     - 2
+     - an AND2 and an OR2 ahead of the GATE pin of ``u_counter_gate``
+   * - ``ID`` bit
+     - 5
+     - sets read data bit 1 for word 0, from ``read_word`` and ``ar_held``
+   * - fanout buffers
+     - 5
+     - carry the new loads of start nets that the patch loads past 8
+   * - ``repair_design``
+     - 20
+     - buffers on the decode's fanout
+   * - hold repair
+     - 7
+     - buffers
+   * - total
+     - 197
+     -
+
+Every new cell is placed at the middle of the cells it connects and legalized with every
+start cell locked. Fill comes out before the patch is placed and is placed again after
+routing. Fill cells are not start cells for the frozen check.
+
+The repair then runs on sign-off's extraction of release 1.1's database, with every start
+cell locked and every start net marked don't-touch, so only the patch's own nets and cells
+change. ``repair_design`` buffers the decode's fanout, setup repair sizes new cells only
+(no buffering), and hold repair adds buffers with a 0.05 ns margin. After a second
+legalization the stage stops if any start cell has changed its size or place. Global and
+detailed routing then run incrementally on the nets whose pins changed, followed by the
+antenna check and repair, the fill, and the flow's final report and GDS.
+
+The cell counts in the table are those of the ECO stage on release 1.1's signed-off
+database: 197 cells added, 0 removed, 0 resized and 0 start cells moved.
+
+Sign-off and budget
+~~~~~~~~~~~~~~~~~~~
+
+The ECO has its own sign-off configuration, ``signoff/camogli_eq_eco.toml``. It includes
+the locked limits and the shared settings of release 1.1's top, and adds the following:
+
+- A frozen section. The start is release 1.1's signed-off top database, and the ports,
+  pins, pin order, outline, placement and clock tree must be kept. The one exception is
+  ``clear_seen``, a new sink of the ``clk`` tree.
+- Equivalence against the patched RTL as synthesized with release 1.1's settings.
+- The patched testbench, and coverage and mutants on the patched RTL.
+- The release's goals (power at most 96.3 mW, die area, bench cycles) and two of the
+  ECO's own. At most 400 cells may be added, removed or resized, repair buffers included,
+  and no start cell may move.
+
+The patch is 170 cells before repair, so the budget of 400 leaves room for the repair's
+buffers, while copying the cones (about 624 changes) would not fit. The hand-off views
+and every project check of release 1.1 also run on the ECO's database (``make
+eco-checks``). On run 42's top database, the ECO's sign-off passes (run 46).
 
 Soft-bit scaling of a burst
 ---------------------------

@@ -1,14 +1,11 @@
-# Release comparison: port traces of the working tree against release 1.1, each side with its own
-# bench and cases. A run must agree up to and including the edge that accepts its first read of ID
-# (word address 0) or write to a counter (words 4 to 11), or that changes CONTROL.soft_shift (by a
-# write or by aresetn) once a burst beat has been taken, and may differ after it. Release 1.1 let such
-# a change act on a burst already staging. A run that only the working tree's bench has is judged by
-# that bench alone.
+# Release comparison: port traces of the working tree's RTL against release 1.1's, both with the
+# working tree's bench. A run must agree up to and including the edge that changes
+# CONTROL.soft_shift (by a write or by aresetn) once a burst beat has been taken, and may differ
+# after it, since release 1.1 let such a change act on a burst already staging.
 COMPARE_REFERENCE ?= b2c7ebc
-COMPARE_CUT = --cut-read 0 --cut-write 4-11 --cut-shift
-compare_release = OWN_BENCH=1 REFERENCE=$(COMPARE_REFERENCE) CUT="$(COMPARE_CUT)" sh scripts/compare_releases.sh
+compare_release = REFERENCE=$(COMPARE_REFERENCE) CUT="--cut-shift" sh scripts/compare_releases.sh
 
-.PHONY: compare-release compare-release-bad compare-clear-bad compare-cut-bad
+.PHONY: compare-release compare-release-bad
 compare-release:
 	$(compare_release)
 
@@ -20,20 +17,32 @@ compare-release-bad:
 	grep -q "^RELEASE COMPARE FAIL" build/compare/bad.log
 	grep -m1 " FAIL  difference at clk .*, no cut" build/compare/bad.log
 
+# ECO comparison: release 1.1 against the ECO's patched copy, each with its own bench and cases. A
+# run must agree up to and including the edge that accepts its first read of ID (word address 0) or
+# write to a counter (words 4 to 11), or that changes soft_shift as above, and may differ after it.
+COMPARE_ECO ?= counter_clear
+COMPARE_ECO_REFERENCE ?= b2c7ebc
+COMPARE_CUT = --cut-read 0 --cut-write 4-11 --cut-shift
+compare_eco = ECO=$(COMPARE_ECO) REFERENCE=$(COMPARE_ECO_REFERENCE) CUT="$(COMPARE_CUT)" sh scripts/compare_releases.sh
+
+.PHONY: compare-eco compare-eco-bad compare-cut-bad
+compare-eco:
+	$(compare_eco)
+
 # the comparison must fail on a clear that any register write sets, before the run's cut
-compare-clear-bad:
-	mkdir -p build/compare
-	! PATCH=tests/cases/compare_clear_early.sed $(compare_release) > build/compare/clear_bad.log 2>&1
-	cat build/compare/clear_bad.log
-	grep -q "^RELEASE COMPARE FAIL" build/compare/clear_bad.log
-	grep -m1 -e " FAIL  difference at clk .*, no cut" -e " FAIL  difference at clk .*, before the cut at clk " build/compare/clear_bad.log
+compare-eco-bad:
+	mkdir -p build/compare_eco
+	! PATCH=tests/cases/compare_eco_early.sed $(compare_eco) > build/compare_eco/bad.log 2>&1
+	cat build/compare_eco/bad.log
+	grep -q "^ECO COMPARE FAIL" build/compare_eco/bad.log
+	grep -m1 -e " FAIL  difference at clk .*, no cut" -e " FAIL  difference at clk .*, before the cut at clk " build/compare_eco/bad.log
 
 # The cut alone on hand-made pairs of traces, each new one differing one edge (line 6) before
 # the first event of the cut and passing once that edge is put back: compare_cut before an ID
 # read, compare_cut_write before a counter write with an ID read after it, compare_cut_shift
 # before a CONTROL write that changes soft_shift after a burst beat. Without the write half
 # the second pair's cut falls at that ID read, after the difference.
-CUT_BAD = build/compare/cut
+CUT_BAD = build/compare_eco/cut
 
 # ref, new and good traces of one pair, with passing bench logs, and both verdicts
 define compare_cut

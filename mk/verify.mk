@@ -85,3 +85,13 @@ upf-check-bad:
 	! UPF=tests/cases/bad.upf NETLIST=$(EQ_SYNTH_V) CMB_VIEW_VARIANT=$(CMB_VIEW_VARIANT) $(OPENROAD) -no_splash -exit scripts/check_upf.tcl > $(UPF_BAD_LOG) 2>&1
 	grep -q "UPF CHECK ERROR: ISO_CMB_IDLE: clamp to 0 cannot be the cell" $(UPF_BAD_LOG)
 	grep -q "UPF CHECK ERROR: u_cmb/rd_done leaves the partition without a clamp" $(UPF_BAD_LOG)
+
+# Every project check above and in the other mk files, with its failing case, on release 1.2's ECO:
+# its database, its whole sign-off run, its synthesized netlist and its patched sources
+# (scripts/eco_apply.sh). A log a check in build/eco_checks; a check that fails is counted and the
+# rest go on.
+ECO_CHECK_SETTINGS = ECO_VARIANT=$(ECO_NAME) EQ_SIGNOFF=build/signoff/camogli_eq_eco \
+  EQ_DESIGN=build/eco/$(ECO_NAME)/design.json EQ_SYNTH_V=$(EQ_CLEAR)/1_2_yosys.v
+.PHONY: eco-checks
+eco-checks:
+	bash scripts/eco_checks.sh build/eco_checks $(ECO_CHECK_SETTINGS)

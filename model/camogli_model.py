@@ -502,12 +502,6 @@ OP_FIRST = 0
 OP_ADD = 1
 OP_LAST = 2
 
-ID_VALUE = 0xCA0E0102
-
-# status counters in register order, BURSTS_IN (0x010) first
-COUNTER_NAMES = ("bursts_in", "bursts_out", "blocks_combined", "cmb_off_bursts",
-                 "invalid_context", "dropped", "overlong", "abrupt_offs")
-
 
 class ScheduleEntry:
     def __init__(self, enable=False, carrier=0, reps=1, shift=0):
@@ -534,27 +528,14 @@ class Device:
         self.tsc = 0
         self.soft_shift = 2
         self.cmb_on = False
-        self.counters = {name: 0 for name in COUNTER_NAMES}
+        self.counters = {
+            "bursts_in": 0, "bursts_out": 0, "blocks_combined": 0, "cmb_off_bursts": 0,
+            "invalid_context": 0, "dropped": 0, "overlong": 0, "abrupt_offs": 0,
+        }
 
     def write_schedule(self, context, entry):
         self.schedule[context] = entry
         self.valid[context] = False
-
-    def write_counter(self, index, strobes):
-        """A write clears the whole counter when it enables byte 0 or byte 1, whatever its data.
-
-        An event at the clk edge of the clear is counted after it, so events that come later
-        simply add to the cleared value.
-        """
-        if strobes & 0x3:
-            self.counters[COUNTER_NAMES[index]] = 0
-
-    def read_and_clear(self, index, strobes=0xF):
-        """A read and a write of one counter accepted in the same aclk cycle: the read returns the
-        count just before the clear."""
-        value = self.counters[COUNTER_NAMES[index]]
-        self.write_counter(index, strobes)
-        return value
 
     def power_off(self):
         """The partition's reset clears every context's valid bit."""

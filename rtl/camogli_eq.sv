@@ -135,7 +135,6 @@ module camogli_eq #(
   logic [15:0]      dropped;
   logic [15:0]      overlong;
   logic [15:0]      abrupt_offs;
-  logic [7:0]       counter_clear;
 
   eq_regs u_regs (
     .aclk(aclk),
@@ -178,8 +177,7 @@ module camogli_eq #(
     .invalid_context(invalid_context),
     .dropped(dropped),
     .overlong(overlong),
-    .abrupt_offs(abrupt_offs),
-    .counter_clear(counter_clear)
+    .abrupt_offs(abrupt_offs)
   );
 
   // power sequencer
@@ -277,8 +275,7 @@ module camogli_eq #(
     .invalid_context(invalid_context),
     .dropped(dropped),
     .overlong(overlong),
-    .abrupt_offs(abrupt_offs),
-    .counter_clear(counter_clear)
+    .abrupt_offs(abrupt_offs)
   );
 
   // burst buffers, clients 0 ingress, 1 staging, 2 link, 3 mac

@@ -53,12 +53,10 @@ module eq_regs (
   input  logic [15:0]      invalid_context,
   input  logic [15:0]      dropped,
   input  logic [15:0]      overlong,
-  input  logic [15:0]      abrupt_offs,
-  // a write to each counter, BURSTS_IN first, that enables byte 0 or byte 1
-  output logic [7:0]       counter_clear
+  input  logic [15:0]      abrupt_offs
 );
 
-  localparam logic [31:0] ID_VALUE = 32'hCA0E_0102;
+  localparam logic [31:0] ID_VALUE = 32'hCA0E_0100;
 
   localparam logic [9:0] ADDR_ID = 10'h000;
   localparam logic [9:0] ADDR_CONTROL = 10'h001;
@@ -247,19 +245,6 @@ module eq_regs (
     end else begin
       for (int c = 0; c < 24; c++)
         sched_write[c] <= do_write && write_word == ADDR_SCHED + 10'(c);
-    end
-  end
-
-  // Counter writes. A write that enables byte 0 or byte 1 (the counter's field) clears the whole
-  // counter, whatever its data. The decode stands for the aclk cycle of do_write; the counters act on
-  // it at that cycle's second clk edge (eq_scheduler).
-  logic counter_strobe;
-
-  assign counter_strobe = write_mask[0] || write_mask[8];
-
-  always_comb begin
-    for (int c = 0; c < 8; c++) begin
-      counter_clear[c] = do_write && write_word == ADDR_BURSTS_IN + 10'(c) && counter_strobe;
     end
   end
 

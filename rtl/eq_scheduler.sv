@@ -14,7 +14,6 @@ module eq_scheduler (
   input  logic [23:0][3:0] sched_reps_m1,
   input  logic [23:0][3:0] sched_shift,
   input  logic [23:0]      sched_write,
-  input  logic [7:0]       counter_clear,
   input  logic [3:0]       soft_shift,
 
   // power sequencer (aclk)
@@ -566,30 +565,13 @@ module eq_scheduler (
     end
   end
 
-  // Counter writes. counter_clear (aclk) stands for one aclk cycle, which spans two clk edges. A
-  // counter clears at the second, the aclk edge at which the register file takes the read data of the
-  // same cycle, so that a read and a write in one aclk cycle read the count just before the clear.
-  // An event at that edge is counted after the clear.
-  logic       clear_seen;
-  logic [7:0] clear_now;
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      clear_seen <= 1'b0;
-    end else begin
-      clear_seen <= |counter_clear;
-    end
-  end
-
-  assign clear_now = counter_clear & {8{clear_seen}};
-
   // counters
   logic counter_clk;
 
   eq_clock_gate u_counter_gate (
     .clk(clk),
     .enable(add_bursts_in || add_out || add_combined || add_cmb_off || add_invalid || add_dropped
-            || add_overlong || add_abrupt || |clear_now),
+            || add_overlong || add_abrupt),
     .test_enable(test_mode),
     .gclk(counter_clk)
   );
@@ -605,14 +587,14 @@ module eq_scheduler (
       overlong <= '0;
       abrupt_offs <= '0;
     end else begin
-      bursts_in <= (clear_now[0] ? 16'd0 : bursts_in) + 16'(add_bursts_in);
-      bursts_out <= (clear_now[1] ? 16'd0 : bursts_out) + 16'(add_out);
-      blocks_combined <= (clear_now[2] ? 16'd0 : blocks_combined) + 16'(add_combined);
-      cmb_off_bursts <= (clear_now[3] ? 16'd0 : cmb_off_bursts) + 16'(add_cmb_off);
-      invalid_context <= (clear_now[4] ? 16'd0 : invalid_context) + 16'(add_invalid);
-      dropped <= (clear_now[5] ? 16'd0 : dropped) + 16'(add_dropped);
-      overlong <= (clear_now[6] ? 16'd0 : overlong) + 16'(add_overlong);
-      abrupt_offs <= (clear_now[7] ? 16'd0 : abrupt_offs) + 16'(add_abrupt);
+      bursts_in <= bursts_in + 16'(add_bursts_in);
+      bursts_out <= bursts_out + 16'(add_out);
+      blocks_combined <= blocks_combined + 16'(add_combined);
+      cmb_off_bursts <= cmb_off_bursts + 16'(add_cmb_off);
+      invalid_context <= invalid_context + 16'(add_invalid);
+      dropped <= dropped + 16'(add_dropped);
+      overlong <= overlong + 16'(add_overlong);
+      abrupt_offs <= abrupt_offs + 16'(add_abrupt);
     end
   end
 

@@ -26,12 +26,15 @@ step() {
 step cases make --no-print-directory cases-check
 step partition-function signoff run signoff/camogli_cmb.toml -j 8 --only lock,design,bench,coverage,mutants --out build/ci/cmb_function
 step top-function signoff run signoff/camogli_eq.toml -j 8 --only lock,design,bench,coverage,mutants --out build/ci/eq_function
+step eco-sources make --no-print-directory eco-sources
+step eco-function signoff run signoff/camogli_eq_eco.toml -j 8 --only lock,design,bench,coverage,mutants --out build/ci/eco_function
 step flow make --no-print-directory ci-flow NUM_CORES=8
 step upf make --no-print-directory upf-check CMB_VIEW_VARIANT=base
 step upf-bad-input make --no-print-directory upf-check-bad CMB_VIEW_VARIANT=base
 step reset-xprop make --no-print-directory xprop
 step release-compare make --no-print-directory compare-release
-step clear-compare-bad-input make --no-print-directory compare-clear-bad
+step eco-compare make --no-print-directory compare-eco
+step eco-compare-bad-input make --no-print-directory compare-eco-bad
 step cut-bad-input make --no-print-directory compare-cut-bad
 step floorplan-bad-input make --no-print-directory check-floorplan-bad
 step taps-bad-input make --no-print-directory check-taps-bad

@@ -21,7 +21,7 @@ fail() {
 patches=$(ls eco/$ECO/*.patch 2>/dev/null)
 [ -n "$patches" ] || fail "no patch in eco/$ECO"
 rm -rf $SRC && mkdir -p $SRC || fail "cannot create $SRC"
-cp -r rtl tb model tests design.json $SRC/ || fail "cannot copy the sources"
+cp -r rtl tb model tests design.json $SRC/ && mkdir -p $SRC/signoff && cp signoff/camogli_eq.toml $SRC/signoff/ || fail "cannot copy the sources"
 for patch in $patches; do
   patch -d $SRC -p1 --no-backup-if-mismatch --forward --batch -s < $patch || fail "$patch does not apply"
   echo "applied $patch"

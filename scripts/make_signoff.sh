@@ -1,9 +1,10 @@
 #!/bin/bash
 # make signoff: the RTL against release 1.1's, both levels from RTL to GDS through two rounds of the
 # ECO stage, the whole sign-off run of each level (recorded in runs/signoff.csv), the hand-off views
-# and the project's own checks. A flow stage that fails stops the run; a sign-off verdict or a check
-# that fails is counted, and the rest goes on. The partition's sign-off runs while the top is built.
-# Ends with the verdicts and a count.
+# and the project's own checks; then release 1.2's functional ECO on the top's signed-off database,
+# its sign-off run and the same checks on it. A flow stage that fails stops the run; a sign-off
+# verdict or a check that fails is counted, and the rest goes on. The partition's sign-off runs while
+# the top is built. Ends with the verdicts and a count.
 set -u
 cd "$(dirname "$0")/.."
 JOBS=${SIGNOFF_JOBS:-6}
@@ -32,12 +33,14 @@ verdict() {
 
 stage compare-release make --no-print-directory compare-release
 stage compare-release-bad make --no-print-directory compare-release-bad
-stage compare-clear-bad make --no-print-directory compare-clear-bad
+stage compare-eco make --no-print-directory compare-eco
+stage compare-eco-bad make --no-print-directory compare-eco-bad
 stage compare-cut-bad make --no-print-directory compare-cut-bad
 stage cmb-flow make --no-print-directory cmb-final || exit 1
 stage cmb-eco-first make --no-print-directory cmb-eco ECO_VARIANT=eco_first || exit 1
 stage cmb-eco make --no-print-directory cmb-eco ECO_SOURCE=eco_first || exit 1
 stage cmb-abstract make --no-print-directory cmb-abstract || exit 1
+stage eco-synth make --no-print-directory eco-synth || exit 1
 
 stage cmb-signoff signoff run signoff/camogli_cmb.toml -j $JOBS --record &
 cmb_signoff=$!
@@ -54,9 +57,12 @@ stage check-taps make --no-print-directory check-taps TAPS_EQ_ODB=build/flow/cam
 stage check-taps-bad make --no-print-directory check-taps-bad TAPS_EQ_ODB=build/flow/camogli_eq/results/ihp-sg13g2/camogli_eq/eco/6_final.odb \
   TAPS_CMB_ODB=build/flow/camogli_cmb/results/ihp-sg13g2/camogli_cmb/eco/6_final.odb
 
-# The strict antenna deck reads the top's GDS for half an hour or more, beside the top's sign-off
+# The strict antenna deck reads the top's GDS for half an hour or more, and release 1.2's ECO stage
+# starts from the top's database, both beside the top's sign-off
 stage antenna-strict make --no-print-directory antenna-strict &
 antenna=$!
+stage eq-clear make --no-print-directory eq-clear &
+clear=$!
 stage eq-signoff signoff run signoff/camogli_eq.toml -j $JOBS --record
 echo "camogli_eq: $(verdict $LOGS/eq-signoff.log)"
 # The power windows simulate both final netlists for about half an hour, beside the other checks
@@ -71,6 +77,13 @@ wait $antenna || failed="$failed antenna-strict"
 wait $power || failed="$failed power-windows"
 stage power-windows-bad make --no-print-directory power-windows-bad
 
-echo "verdicts: camogli_cmb $(verdict $LOGS/cmb-signoff.log | cut -d' ' -f2), camogli_eq $(verdict $LOGS/eq-signoff.log | cut -d' ' -f2)"
+# Release 1.2
+wait $clear || { echo "make signoff: release 1.2's ECO stage did not reach GDS"; exit 1; }
+stage eco-signoff signoff run signoff/camogli_eq_eco.toml -j $JOBS --record
+echo "camogli_eq_eco: $(verdict $LOGS/eco-signoff.log)"
+stage eco-checks make --no-print-directory eco-checks
+
+echo "verdicts: camogli_cmb $(verdict $LOGS/cmb-signoff.log | cut -d' ' -f2), camogli_eq $(verdict $LOGS/eq-signoff.log | cut -d' ' -f2)," \
+  "camogli_eq_eco $(verdict $LOGS/eco-signoff.log | cut -d' ' -f2)"
 [ -n "$failed" ] && echo "failed:$failed"
 [ -z "$failed" ]

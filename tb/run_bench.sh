@@ -12,6 +12,11 @@ CELLS=$FLOW_HOME/platforms/ihp-sg13g2/verilog/sg13g2_stdcell.v
 mkdir -p $BUILD
 python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))' > $BUILD/runs.txt ||
   { echo "no run list in design.json"; exit 1; }
+# then the extra runs of the same bench that the top's sign-off configuration lists
+python3 -c 'import json, tomllib; top = json.load(open("design.json"))["bench"]["top"]
+extra = tomllib.load(open("signoff/camogli_eq.toml", "rb")).get("extra_bench", [])
+print("\n".join(args for bench in extra if bench["top"] == top for args in bench["plusargs"]))' >> $BUILD/runs.txt ||
+  { echo "cannot read the extra runs of signoff/camogli_eq.toml"; exit 1; }
 RTL=$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))') ||
   { echo "no file list in design.json"; exit 1; }
 

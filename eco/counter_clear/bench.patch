@@ -287,24 +287,25 @@
      repeat (20) @(negedge clk);
 --- a/tb/runs.md
 +++ b/tb/runs.md
-@@ -6,7 +6,9 @@
- after each step. Where timing is free to decide the outcome (a power change or a schedule
- write racing a block), the model lists every allowed outcome and the run must match one of
- them. Each run takes `+period_ns`; `aclk` runs at twice that period with aligned rising
--edges. `tb/run_bench.sh` builds the bench once and runs the list below.
-+edges. `tb/run_bench.sh` builds the bench once and runs the list below. Built from a full path, as
-+sign-off builds it, the bench reads the cases beside its own `tb/`, so that an ECO's patched
-+copy plays its own cases although sign-off runs it from the project's root.
+@@ -9,7 +9,9 @@
+ edges. `tb/run_bench.sh` builds the bench once and runs the list below. Sign-off takes twelve
+ runs at most, so `staging_fields` stands outside `design.json`'s list, as an extra bench of
+ the top's sign-off configuration that coverage and mutants count, and `tb/run_bench.sh` runs
+-it after the list.
++it after the list. Built from a full path, as sign-off builds it, the bench reads the cases beside its own
++`tb/`, so that an ECO's patched copy plays its own cases although sign-off runs it from the
++project's root.
  
  | run | what it covers | design review |
  |---|---|---|
-@@ -19,10 +21,11 @@
+@@ -22,11 +24,12 @@
  | `+test=drain` | a power-off request in every clk cycle of a combining command (window measured through `STATUS[4]`); the outcome switches once from equalized alone to combined; a block afterwards | DR5 |
  | `+test=power` | off, on, off; off then on at once and on then off at once; power-good glitch while on and idle, while powering up, during an accumulation and during a write-back; a power-down request during an accumulation; a slower rail; every power-up follows a power-good low | DR7 |
  | `+test=backpressure` | random `m_axis_tready`, a 15,000-cycle stall of the sink, input gaps, slow AXI4-Lite response ready, single and combined bursts | |
 -| `+test=registers` | reset values, every RW field in all AW/W orders and byte strobes, read-only and unmapped addresses, a write and a read of one register at once, `CONTROL.enable`; `test_mode` with `scan_en` low while on: registers reachable with `aresetn` high, `s_axis_tready` low one `clk` edge after `rst_n` falls and a waiting `RVALID` dropped one `aclk` edge after `aresetn` falls, then a reset of both domains and a burst | |
 +| `+test=registers` | reset values, every RW field in all AW/W orders and byte strobes, read-only and unmapped addresses, counters cleared by a write, a write and a read of one register at once, `CONTROL.enable`; `test_mode` with `scan_en` low while on: registers reachable with `aresetn` high, `s_axis_tready` low one `clk` edge after `rst_n` falls and a waiting `RVALID` dropped one `aclk` edge after `aresetn` falls, then a reset of both domains and a burst; then the counter clears below | |
  | `+test=latency` | the cycle of the first beat of every burst accepted and sent, against the RTL's own timing: a single burst and a block of three repetitions (FIRST, ADD, LAST) with the block idle before each, then two blocks and two single bursts back to back, so that the end of each command decides when a burst buffer is free again | |
+ | `+test=staging_fields` | `CONTROL` writes and an `aresetn` between a burst's start of staging and the trellis taking its header: a write 40 cycles after a lone burst starts staging and one 40 cycles before its header; a write between the staging of two bursts back to back and one in the long window of a burst waiting behind another; an `aresetn` after a second burst is received and before it starts staging, then byte 0 alone enabling the block again; a block of two with a write between its repetitions, each repetition with its own TSC, and another write after the last one has started staging | |
  
 -Only `latency` checks timing to the cycle. The model has no timing, so its expected cycles
 +Apart from the counter clears at the register port, only `latency` checks timing to the
@@ -312,9 +313,9 @@
  were read from the RTL's simulation and stand as a table in the generator. Any change of
  one cycle in ingress, staging, a combining command, the solver or the mac fails it, and a
  deliberate timing change must update the table. It passes on both levels' synthesized
-@@ -60,6 +63,38 @@
- after `tb/run_bench.sh` has built it; `+trace` prints the power pins and the random
- register writes of `reset_length`.
+@@ -104,6 +107,38 @@
+ gives `14 outputs checked against the model` and `BENCH PASS` in about 34,700 `clk` cycles,
+ under half a second.
  
 +## Counter clears
 +

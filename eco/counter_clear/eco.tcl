@@ -323,8 +323,9 @@ set scan_registers [lmap inst [$block getInsts] {expr {[$inst findITerm SCD] ne 
 set scan_enable [nearest_net SCE $scan_registers $seen_place]
 utl::report "ECO: clear_seen reset from [$reset getName], scan enable from [$scan_enable getName]"
 
-# Scan: clear_seen ends the 956-flop clk chain whose tail is nearest, ahead of its scan_out buffer
-set chain ""
+# Scan: clear_seen ends the shortest clk chain (the nearest tail among equals), ahead of its
+# scan_out buffer
+set chains {}
 for {set k 0} {$k < 12} {incr k} {
   set port [$block findBTerm "scan_out\[$k\]"]
   if {$port eq "NULL"} {
@@ -374,24 +375,21 @@ for {set k 0} {$k < 12} {incr k} {
   }
   set clocks [[pin_net $tail CLK] getName]
   utl::report "ECO: scan chain $k, $length flops, tail [$tail getName] on $clocks"
-  if {$length == 956 && [string match *clk* $clocks] && ![string match *aclk* $clocks]} {
-    set far [distance [center $tail] $seen_place]
-    if {$chain eq "" || $far < $chain_distance} {
-      set chain $k
-      set chain_distance $far
-      set chain_tail $tail
-      set chain_buffer $out_buffer
-    }
+  if {[string match *clk* $clocks] && ![string match *aclk* $clocks]} {
+    lappend chains [list $k $length [distance [center $tail] $seen_place] $tail $out_buffer]
   }
 }
-if {$chain eq ""} {
-  utl::error FLW 9227 "ECO: no 956-flop clk chain"
+if {$chains eq {}} {
+  utl::error FLW 9227 "ECO: no clk scan chain"
 }
+set shortest [tcl::mathfunc::min {*}[lmap entry $chains {lindex $entry 1}]]
+set candidates [lmap entry $chains {expr {[lindex $entry 1] == $shortest ? $entry : [continue]}}]
+lassign [lindex [lsort -real -index 2 $candidates] 0] chain length chain_distance chain_tail chain_buffer
 [$seen findITerm SCD] connect [pin_net $chain_tail Q]
 [$seen findITerm SCE] connect $scan_enable
 $chain_buffer disconnect
 $chain_buffer connect $seen_net
-utl::report "ECO: clear_seen ends scan chain $chain after [$chain_tail getName], 957 flops"
+utl::report "ECO: clear_seen ends scan chain $chain after [$chain_tail getName], [expr {$length + 1}] flops"
 utl::report "ECO: [llength $::new_cells] cells in the patch"
 eco_figures "patched"
 

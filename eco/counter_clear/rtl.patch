@@ -1,7 +1,6 @@
-diff --git a/rtl/camogli_eq.sv b/rtl/camogli_eq.sv
 --- a/rtl/camogli_eq.sv
 +++ b/rtl/camogli_eq.sv
-@@ -134,6 +134,7 @@ module camogli_eq #(
+@@ -135,6 +135,7 @@
    logic [15:0]      dropped;
    logic [15:0]      overlong;
    logic [15:0]      abrupt_offs;
@@ -9,7 +8,7 @@ diff --git a/rtl/camogli_eq.sv b/rtl/camogli_eq.sv
  
    eq_regs u_regs (
      .aclk(aclk),
-@@ -176,7 +177,8 @@ module camogli_eq #(
+@@ -177,7 +178,8 @@
      .invalid_context(invalid_context),
      .dropped(dropped),
      .overlong(overlong),
@@ -19,7 +18,7 @@ diff --git a/rtl/camogli_eq.sv b/rtl/camogli_eq.sv
    );
  
    // power sequencer
-@@ -272,7 +274,8 @@ module camogli_eq #(
+@@ -275,7 +277,8 @@
      .invalid_context(invalid_context),
      .dropped(dropped),
      .overlong(overlong),
@@ -29,10 +28,9 @@ diff --git a/rtl/camogli_eq.sv b/rtl/camogli_eq.sv
    );
  
    // burst buffers, clients 0 ingress, 1 staging, 2 link, 3 mac
-diff --git a/rtl/eq_regs.sv b/rtl/eq_regs.sv
 --- a/rtl/eq_regs.sv
 +++ b/rtl/eq_regs.sv
-@@ -53,10 +53,12 @@ module eq_regs (
+@@ -53,10 +53,12 @@
    input  logic [15:0]      invalid_context,
    input  logic [15:0]      dropped,
    input  logic [15:0]      overlong,
@@ -47,7 +45,7 @@ diff --git a/rtl/eq_regs.sv b/rtl/eq_regs.sv
  
    localparam logic [9:0] ADDR_ID = 10'h000;
    localparam logic [9:0] ADDR_CONTROL = 10'h001;
-@@ -248,6 +250,19 @@ module eq_regs (
+@@ -248,6 +250,19 @@
      end
    end
  
@@ -67,18 +65,17 @@ diff --git a/rtl/eq_regs.sv b/rtl/eq_regs.sv
    // read mux
    always_comb begin
      read_value = '0;
-diff --git a/rtl/eq_scheduler.sv b/rtl/eq_scheduler.sv
 --- a/rtl/eq_scheduler.sv
 +++ b/rtl/eq_scheduler.sv
-@@ -14,6 +14,7 @@ module eq_scheduler (
+@@ -14,6 +14,7 @@
    input  logic [23:0][3:0] sched_reps_m1,
    input  logic [23:0][3:0] sched_shift,
    input  logic [23:0]      sched_write,
 +  input  logic [7:0]       counter_clear,
+   input  logic [3:0]       soft_shift,
  
    // power sequencer (aclk)
-   input  logic             cmb_on,
-@@ -553,13 +554,30 @@ module eq_scheduler (
+@@ -565,13 +566,30 @@
      end
    end
  
@@ -110,7 +107,7 @@ diff --git a/rtl/eq_scheduler.sv b/rtl/eq_scheduler.sv
      .test_enable(test_mode),
      .gclk(counter_clk)
    );
-@@ -575,14 +593,14 @@ module eq_scheduler (
+@@ -587,14 +605,14 @@
        overlong <= '0;
        abrupt_offs <= '0;
      end else begin

@@ -32,3 +32,10 @@ max = 400
 [[goal]]
 figure = "cells_moved"
 max = 0
+
+# the patched bench's extra run (signoff/camogli_eq.toml)
+[[extra_bench]]
+top = "camogli_eq_tb"
+files = ["build/eco/counter_clear/src/tb/axil_master.sv", "build/eco/counter_clear/src/tb/axis_source.sv", "build/eco/counter_clear/src/tb/axis_sink.sv", "build/eco/counter_clear/src/tb/camogli_eq_tb.sv"]
+defines = ["FUNCTIONAL"]
+plusargs = ["+test=staging_fields"]

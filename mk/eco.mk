@@ -1,5 +1,4 @@
-# Counters that clear on write as a functional ECO on release 1.1's signed-off top level. This runs at
-# commit 53d2214, where it is mk/eco.mk; the RTL holds the change since, so no target builds it.
+# Release 1.2 (counters that clear on write) as a functional ECO on release 1.1's signed-off top level.
 # Patched copies of the sources in build/eco/counter_clear (scripts/eco_apply.sh), the patched RTL
 # synthesized with release 1.1's settings as the flow variant counter_clear, and the ECO stage
 # (eco/counter_clear/eco.tcl) on release 1.1's top database, written to the same variant.
@@ -53,13 +52,3 @@ eco-picture:
 	START_ODB=$(EQ_ECO)/6_final.odb ECO_ODB=$(EQ_CLEAR)/6_final.odb OUT_CSV=build/eco/$(ECO_NAME)/cells.csv \
 	  $(OPENROAD) -no_splash -exit scripts/eco_cells.tcl
 	$(PYTHON) scripts/eco_cells_png.py build/eco/$(ECO_NAME)/cells.csv --caption "$(ECO_PICTURE_RUN)" --out runs/eco_cells.png
-
-# Every project check above and in the other mk files, with its failing case, on release 1.2's ECO:
-# its database, its whole sign-off run, its synthesized netlist and its patched sources
-# (scripts/eco_apply.sh). A log a check in build/eco_checks; a check that fails is counted and the
-# rest go on.
-ECO_CHECK_SETTINGS = ECO_VARIANT=$(ECO_NAME) EQ_SIGNOFF=build/signoff/camogli_eq_eco \
-  EQ_DESIGN=build/eco/$(ECO_NAME)/design.json EQ_SYNTH_V=$(EQ_CLEAR)/1_2_yosys.v
-.PHONY: eco-checks
-eco-checks:
-	bash scripts/eco_checks.sh build/eco_checks $(ECO_CHECK_SETTINGS)

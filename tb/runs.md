@@ -6,9 +6,10 @@ bit-exact against the model, in order. Counters are read back and compared with 
 after each step. Where timing is free to decide the outcome (a power change or a schedule
 write racing a block), the model lists every allowed outcome and the run must match one of
 them. Each run takes `+period_ns`; `aclk` runs at twice that period with aligned rising
-edges. `tb/run_bench.sh` builds the bench once and runs the list below. Built from a full path, as
-sign-off builds it, the bench reads the cases beside its own `tb/`, so that an ECO's patched
-copy plays its own cases although sign-off runs it from the project's root.
+edges. `tb/run_bench.sh` builds the bench once and runs the list below. Sign-off takes twelve
+runs at most, so `staging_fields` stands outside `design.json`'s list, as an extra bench of
+the top's sign-off configuration that coverage and mutants count, and `tb/run_bench.sh` runs
+it after the list.
 
 | run | what it covers | design review |
 |---|---|---|
@@ -21,12 +22,11 @@ copy plays its own cases although sign-off runs it from the project's root.
 | `+test=drain` | a power-off request in every clk cycle of a combining command (window measured through `STATUS[4]`); the outcome switches once from equalized alone to combined; a block afterwards | DR5 |
 | `+test=power` | off, on, off; off then on at once and on then off at once; power-good glitch while on and idle, while powering up, during an accumulation and during a write-back; a power-down request during an accumulation; a slower rail; every power-up follows a power-good low | DR7 |
 | `+test=backpressure` | random `m_axis_tready`, a 15,000-cycle stall of the sink, input gaps, slow AXI4-Lite response ready, single and combined bursts | |
-| `+test=registers` | reset values, every RW field in all AW/W orders and byte strobes, read-only and unmapped addresses, counters cleared by a write, a write and a read of one register at once, `CONTROL.enable`; `test_mode` with `scan_en` low while on: registers reachable with `aresetn` high, `s_axis_tready` low one `clk` edge after `rst_n` falls and a waiting `RVALID` dropped one `aclk` edge after `aresetn` falls, then a reset of both domains and a burst; then the counter clears below | |
+| `+test=registers` | reset values, every RW field in all AW/W orders and byte strobes, read-only and unmapped addresses, a write and a read of one register at once, `CONTROL.enable`; `test_mode` with `scan_en` low while on: registers reachable with `aresetn` high, `s_axis_tready` low one `clk` edge after `rst_n` falls and a waiting `RVALID` dropped one `aclk` edge after `aresetn` falls, then a reset of both domains and a burst | |
 | `+test=latency` | the cycle of the first beat of every burst accepted and sent, against the RTL's own timing: a single burst and a block of three repetitions (FIRST, ADD, LAST) with the block idle before each, then two blocks and two single bursts back to back, so that the end of each command decides when a burst buffer is free again | |
 | `+test=staging_fields` | `CONTROL` writes and an `aresetn` between a burst's start of staging and the trellis taking its header: a write 40 cycles after a lone burst starts staging and one 40 cycles before its header; a write between the staging of two bursts back to back and one in the long window of a burst waiting behind another; an `aresetn` after a second burst is received and before it starts staging, then byte 0 alone enabling the block again; a block of two with a write between its repetitions, each repetition with its own TSC, and another write after the last one has started staging | |
 
-Apart from the counter clears at the register port, only `latency` checks timing to the
-cycle. The model has no timing, so its expected cycles
+Only `latency` checks timing to the cycle. The model has no timing, so its expected cycles
 were read from the RTL's simulation and stand as a table in the generator. Any change of
 one cycle in ingress, staging, a combining command, the solver or the mac fails it, and a
 deliberate timing change must update the table. It passes on both levels' synthesized
@@ -63,38 +63,6 @@ it; AXI4-Lite ready and valid low in `aresetn` after the synchronizer; `cmb_pwr_
 Run one entry by hand with `build/bench/obj/camogli_eq_tb +test=power +period_ns=8.333`
 after `tb/run_bench.sh` has built it; `+trace` prints the power pins and the random
 register writes of `reset_length`.
-
-## Counter clears
-
-Since release 1.2 a write to a counter clears it when it enables byte 0 or byte 1, whatever
-its data. The `registers` run ends with the tests of this, after its test-mode part, so
-its stimulus up to there is release 1.1's. Traffic first raises every counter with a
-combined block, the second repetition alone after it (invalid context), a 180-beat burst,
-a LAST whose write-back an abrupt off cuts, and a repetition while the domain is off.
-The run then checks the following against the model.
-
-| test | expected |
-|---|---|
-| strobes 0x0, 0x4, 0x8 and 0xC on each counter | no counter changes |
-| byte 0 alone, then byte 1 alone, on each counter, with data all zero, all one, half one or random | that counter reads 0, the others keep their values |
-| two counters in consecutive writes, in five strobe combinations | each write clears its own counter or nothing |
-| a read accepted in the same `aclk` cycle as the write, one cycle before it, and one or two cycles after it | the count before the clear, the count before, 0, 0 |
-| a train on each counter, six times | the reads plus the value left, less the value before, equal the model's events |
-| `aresetn`, then `rst_n`, asserted in each of 14 `clk` cycles from six before a counter write | `aresetn`: the written counter cleared if the write was answered, cleared or kept if it was only accepted, kept if it was not accepted, and every other counter kept; `rst_n`: every counter 0 and the write answered |
-
-A train is a stream of pairs, each a read and a write of one counter accepted in the same
-`aclk` cycle, every six `clk` cycles while bursts or power-good glitches make that
-counter's events. Where the clears fall among the events is up to the RTL's timing, but
-every event must land in exactly one read or in the value left at the end, and an event at
-the edge of a clear belongs to the next read. The train runs six times with the events
-shifted by one `clk` cycle against the pairs, so each event on an `aclk` edge meets a
-clear at that edge once. The bench fails a train whose pairs leave the six-cycle spacing,
-because the phases would then miss clear edges. The train holds the register port, so
-`GLITCH_IN_CMD` does not poll `STATUS` during one.
-
-The run takes about 430,000 `clk` cycles. With the clear moved to the first `clk` edge of
-the write's `aclk` cycle, `registers` fails on the reads in the write's cycle and on most
-trains, and every other run passes.
 
 ## Fields taken at staging
 
@@ -269,27 +237,25 @@ Partition:
 
 ## Release comparison
 
-`make compare-release` checks that release 1.2 behaves as release 1.1 (b2c7ebc, or the
-commit that `COMPARE_REFERENCE` names) at the ports. It builds the reference commit's RTL
-with that commit's own bench and cases, and the working tree's RTL with this bench and its
-cases, each with `tb/port_trace.sv` bound into `camogli_eq`. Both builds take the options
-of `tb/run_bench.sh`, one simulation thread and `+verilator+seed+1`. Every run of the
-reference's list is played on both, and the value of every port at every rising edge of
-`clk` and `aclk`, as a flop outside the block would take it, is compared line by line up
-to the run's cut: the first accepted read of `ID`, write to a counter, or change of
-`CONTROL.soft_shift` (by a write or by `aresetn`) after `s_axis` has taken a beat. Up to
+`make compare-release` checks that the working tree's RTL behaves as release 1.1's
+(b2c7ebc, or the commit that `COMPARE_REFERENCE` names) at the ports. It builds this bench
+twice, on the RTL of the reference commit (its file list from that commit's `design.json`)
+and on the working tree's, with `tb/port_trace.sv` bound into `camogli_eq`. Both builds take
+the options of `tb/run_bench.sh`, one simulation thread and `+verilator+seed+1`. Every run of
+the list is played on both, and the value of every port at every rising edge of `clk` and
+`aclk`, as a flop outside the block would take it, is compared line by line up to the
+run's cut: the first `aclk` edge that changes `CONTROL.soft_shift`, by a write or by
+`aresetn`, after `s_axis` has taken a beat. Release 1.1 takes `soft_shift` when the trellis
+takes a burst's header, so such a change may scale a burst that was already staging. Up to
 the cut the traces must be the same, and both builds must end every run with `BENCH PASS`;
-a run that cannot build or run, or a trace cut short, fails it. A run that only this bench
-has (`staging_fields`) must pass on the working tree. `scripts/compare_releases.sh`
-without `OWN_BENCH` builds both sides with this bench instead, as release 1.1 was compared
-with release 1.0.
+a run that cannot build or run, or a trace cut short, fails it. Release 1.2's patched copy
+is compared the same way by `make compare-eco`, each side with its own bench and cases,
+and its cut also falls at the first read of `ID` or write to a counter.
 
 `make compare-release-bad` shows it failing on `tests/cases/compare_late.sed`, which opens
-the trellis's bias gate one `clk` edge late (every run then fails, eight of them on
-`m_axis_tdata` before any cut), and `make compare-clear-bad` on
-`tests/cases/compare_clear_early.sed`, a counter clear that any register write sets. If a
-change rewrites the line a sed matches, the sed changes nothing, the target fails, and the
-sed needs another line. `make compare-cut-bad` tests each kind of cut on hand-made traces.
+the trellis's bias gate one `clk` edge late: every run then fails, most of them on
+`m_axis_tdata` before any cut. If a change rewrites the line the sed matches, the sed
+changes nothing, the target fails, and the sed needs another line.
 
 The comparison is stricter than the bench. With the partition held in reset one `aclk`
 cycle longer at power-up (`RESET_CYCLES` of 9), all 12 runs still give `BENCH PASS`, and
