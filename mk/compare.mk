@@ -9,13 +9,19 @@ compare_release = REFERENCE=$(COMPARE_REFERENCE) CUT="--cut-shift" sh scripts/co
 compare-release:
 	$(compare_release)
 
+# A comparison run on RTL that a sed script breaks, which must fail on a difference before any cut:
+# the command, the sed script, the log and the verdict's name
+define compare_bad
+mkdir -p $(dir $(3))
+! PATCH=$(2) $(1) > $(3) 2>&1
+cat $(3)
+grep -q "^$(4) FAIL" $(3)
+grep -m1 -e " FAIL  difference at clk .*, no cut" -e " FAIL  difference at clk .*, before the cut at clk " $(3)
+endef
+
 # the comparison must fail on the trellis's bias gate opening one clk edge late
 compare-release-bad:
-	mkdir -p build/compare
-	! PATCH=tests/cases/compare_late.sed $(compare_release) > build/compare/bad.log 2>&1
-	cat build/compare/bad.log
-	grep -q "^RELEASE COMPARE FAIL" build/compare/bad.log
-	grep -m1 " FAIL  difference at clk .*, no cut" build/compare/bad.log
+	$(call compare_bad,$(compare_release),tests/cases/compare_late.sed,build/compare/bad.log,RELEASE COMPARE)
 
 # ECO comparison: release 1.1 against the ECO's patched copy, each with its own bench and cases. A
 # run must agree up to and including the edge that accepts its first read of ID (word address 0) or
@@ -31,11 +37,7 @@ compare-eco:
 
 # the comparison must fail on a clear that any register write sets, before the run's cut
 compare-eco-bad:
-	mkdir -p build/compare_eco
-	! PATCH=tests/cases/compare_eco_early.sed $(compare_eco) > build/compare_eco/bad.log 2>&1
-	cat build/compare_eco/bad.log
-	grep -q "^ECO COMPARE FAIL" build/compare_eco/bad.log
-	grep -m1 -e " FAIL  difference at clk .*, no cut" -e " FAIL  difference at clk .*, before the cut at clk " build/compare_eco/bad.log
+	$(call compare_bad,$(compare_eco),tests/cases/compare_eco_early.sed,build/compare_eco/bad.log,ECO COMPARE)
 
 # The cut alone on hand-made pairs of traces, each new one differing one edge (line 6) before
 # the first event of the cut and passing once that edge is put back: compare_cut before an ID
