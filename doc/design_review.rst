@@ -7,8 +7,8 @@ test or run that now covers it. Rows DR13 to DR16 come from a second reading of 
 Rows DR17 to DR21 come from the review of the release 1.1 plan, which adds clock gating
 (*Camogli-EQ plan*, section Clock gating), and rows DR22 to DR34 from a second reading of
 it against the RTL before the RTL was changed. Rows DR35 to DR39 come from the review of
-the release 1.2 plan, which makes the status counters clear on write (*Camogli-EQ plan*,
-section Counter clears), and rows DR40 to DR43 from a reading of the RTL, the grid and the
+the release 1.2 plan, which makes the status counters clear on write as an ECO on the
+routed top level (*Camogli-EQ plan*, section Counter clears), and rows DR40 to DR43 from a reading of the RTL, the grid and the
 CI checks against the requirements. Bench runs are named
 by their plusargs (``+test=NAME``) and listed in *Testbench runs*. Sign-off's bench and
 gate simulation groups passed at both levels in run 27, the ``make signoff`` that signs
@@ -395,7 +395,7 @@ off the block.
      - medium
      - The scheduler takes ``soft_shift`` for each burst buffer at the edge at which staging
        takes ``tsc``, and the mac hands it to the trellis with the burst's header.
-     - bench ``staging_fields`` (fails on the RTL before the fix)
+     - the bench's extra run ``staging_fields`` (fails on release 1.1's RTL)
    * - DR41
      - The VDD taps at 50, 70 and 90% of the die fell on the partition's ground strap
        centres, the same points as the VSS taps there, so a chip that lands them shorts

@@ -408,14 +408,14 @@ both levels' final netlists by the sequencing simulation of runs 27 and 42. Not 
 capture (``test_mode`` 1, ``scan_en`` 0), which no bench or sign-off mode covers, and any
 bench on the hand-off views.
 
-Release 1.2 is checked by the testbench of this tree, whose register run
-(``+test=registers``) ends with the counter clears: the strobes that clear and those that
-do not, pairs of a read and a write in one cycle, trains of such pairs while each counter
-counts, and ``aresetn`` and ``rst_n`` swept over a counter write (*Testbench runs*, section
-Counter clears). Its run ``+test=staging_fields`` writes ``CONTROL`` and asserts
-``aresetn`` after bursts have started staging and before their output, alone, behind
-another burst and in a combined block. Each run must give release 1.1's value on every
-output port at every clock edge up to its first read of ``ID``, write to a counter or
-change of ``soft_shift`` after its first beat (``make compare-release``, see *Camogli-EQ
-plan*, section Comparison with release 1.1). Release 1.2's sign-off runs the bench on its
-RTL and on both netlists in run 50 (``make signoff`` at 374c555).
+The bench's extra run ``+test=staging_fields`` writes ``CONTROL`` and asserts ``aresetn``
+after bursts have started staging and before their output, alone, behind another burst and
+in a combined block. Release 1.2 is checked by its own version of the testbench, whose
+register run (``+test=registers``) ends with the counter clears: the strobes that clear and
+those that do not, pairs of a read and a write in one cycle, trains of such pairs while
+each counter counts, and ``aresetn`` and ``rst_n`` swept over a counter write (*Testbench
+runs* of release 1.2, section Counter clears). Each run must give release 1.1's value on
+every output port at every clock edge up to its first read of ``ID``, write to a counter or
+change of ``soft_shift`` after its first beat (``make compare-eco``, see *Camogli-EQ plan*,
+section Comparison with release 1.1). Release 1.2's sign-off runs both benches on its RTL
+and on both netlists in run 50.

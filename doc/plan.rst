@@ -595,19 +595,20 @@ Release 1.2 lets software clear the eight status counters by writing them. The s
 firmware reads the counters once a frame and needs to restart them without a reset. In
 release 1.1 only ``rst_n`` clears them, and that also drops every burst in flight. In
 release 1.2 a write to a counter that enables byte 0 or byte 1 clears it, and ``ID`` reads
-0xCA0E0102 so that software can tell the releases apart. Nothing else changes at the ports
-or registers, and the combining partition is release 1.1's, byte for byte. The behaviour
-seen from the ports is in *Camogli-EQ interface*, sections Registers and Where requests
-meet.
+0xCA0E0102 so that software can tell the releases apart. Release 1.2 also takes
+``soft_shift`` for each burst when the burst starts staging (section Soft-bit scaling of a
+burst). Nothing else changes at the ports or registers. The behaviour seen from the ports
+is in *Camogli-EQ interface*, sections Registers and Where requests meet.
 
-Release 1.2 is a functional ECO on release 1.1's routed top level, and release 1.1
-(b2c7ebc) is its reference. Release 1.1's RTL, testbench, constraints and flow scripts
-stay as they are, so ``make`` still rebuilds release 1.1's database. The change lives in
+Release 1.2 is built in two steps. The tree's RTL, testbench, constraints and flow scripts
+are release 1.1's, with ``soft_shift`` taken at the start of staging, and ``make`` lays them
+out at both levels. The counter clears are then a functional ECO on that routed top
+level. The testbench and its cases stay as release 1.1 has them, so the change lives in
 ``eco/counter_clear/`` as patches to the RTL, to the testbench (new ``ID``, four script
 opcodes and the new tests at the end of the ``registers`` run) and to the reference model
 and case generator, beside the ECO stage's script. ``scripts/eco_apply.sh`` applies the
 patches to copies of the sources in ``build/eco/counter_clear/src`` and generates the cases
-again there. The patched RTL is synthesized with release 1.1's settings (flow variant
+again there. The patched RTL is synthesized with the tree's settings (flow variant
 ``counter_clear``), for equivalence and as the reference netlist of the layout patch.
 
 Clear timing
