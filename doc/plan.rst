@@ -798,45 +798,55 @@ Comparison with release 1.1
 ---------------------------
 
 ``make compare-release`` runs every case of the top-level testbench on release 1.1's RTL
-with release 1.1's bench and cases, and on the working tree with its own. It compares every
-output port at every clock edge up to and including the first edge at which one of these
-happens, and allows differences after it:
+and on the tree's, both with the tree's bench. ``make compare-eco`` runs them on release
+1.1's RTL with release 1.1's bench and cases, and on release 1.2's patched RTL with the
+patched bench and cases. Both compare every output port at every clock edge up to and
+including the first edge at which one of these happens, and allow differences after it:
 
-- a read of ``ID`` or a write to a counter is accepted;
 - ``CONTROL.soft_shift`` changes, by a write or by ``aresetn``, after ``s_axis`` has taken
-  its first beat, since release 1.1 let such a change act on a burst that was staging.
+  its first beat, since release 1.1 lets such a change act on a burst that is staging;
+- for ``compare-eco`` also, a read of ``ID`` or a write to a counter is accepted.
 
-A run that only release 1.2's bench has (``staging_fields``) is judged by that bench alone.
-The comparison's failing cases are the trellis's bias gate opening one edge late (``make
-compare-release-bad``) and a clear that any register write sets (``make
-compare-clear-bad``), and ``make compare-cut-bad`` tests each kind of cut on hand-made
-traces.
+The failing cases are the trellis's bias gate opening one edge late (``make
+compare-release-bad``) and a clear that any register write sets (``make compare-eco-bad``),
+and ``make compare-cut-bad`` tests each kind of cut on hand-made traces. The extra run
+``staging_fields`` is not compared, since release 1.1 fails it.
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 60
+   :widths: 30 35 35
 
    * - run
-     - compared up to
+     - ``compare-release``, compared up to
+     - ``compare-eco``, compared up to
    * - ``registers``
+     - ``clk`` edge 5,653, where ``soft_shift`` goes from 2 to 6, with no difference after it
      - ``clk`` edge 29, its first read of ``ID``
    * - ``resets``
+     - the end
      - ``clk`` edge 40,787, its first read of ``ID``
    * - ``reset_length``, seed 1
      - ``clk`` edge 755, where ``soft_shift`` goes from 7 to 5
+     - the same
    * - ``reset_length``, seed 2
      - ``clk`` edge 127, where ``soft_shift`` goes from 8 to 9
+     - the same
    * - ``single``
      - ``clk`` edge 3,053, where ``soft_shift`` goes from 2 to 0, with no difference after it
+     - the same
    * - the other 7 runs
      - the end
+     - the end
 
-Release 1.1's part of the ``registers`` run writes every counter and reads it back as 0,
-before any traffic, so it passes on both releases. The counter clears come after it, at
-the end of the run, and are checked against the reference model only. No current run
-reaches the write half of the cut, because each run's first access of the two kinds is a
-read of ``ID``. The write half is tested on hand-made traces only. Scan capture of the new
-logic is not tested, as for the rest of the block.
+Both reset_length runs differ later on ``m_axis_tdata``, in the soft-bit magnitudes of a
+burst that release 1.1 scaled with a ``soft_shift`` written after it had started staging
+(``clk`` edges 3,138 and 6,546). Release 1.1's part of the ``registers`` run writes every
+counter and reads it back as 0, before any traffic, so it passes on both releases. The
+counter clears come after it, at the end of the run, and are checked against the reference
+model only. No current run reaches the write half of the ``compare-eco`` cut, because each
+run's first access of the two kinds is a read of ``ID``. The write half is tested on
+hand-made traces only. Scan capture of the new logic is not tested, as for the rest of the
+block.
 
 Scan
 ----
@@ -919,10 +929,11 @@ every clock edge on the RTL of both releases (``make compare-release``), which
 Release 1.1 signs off in run 42 (``make signoff`` at b2c7ebc), at 68.35 mW at the peak
 workload against release 1.0's 113.25 mW (typical corner, estimates).
 
-Release 1.2 changes the function of the register file and the scheduler's counters
-(section Counter clears), and carries ``soft_shift`` with each burst from the start of its
-staging (section Soft-bit scaling of a burst). The outline, the ports, the partition's RTL and the units are unchanged, and both
-levels are laid out again from the RTL.
+Release 1.2 carries ``soft_shift`` with each burst from the start of its staging (section
+Soft-bit scaling of a burst), a change of the tree's RTL that both levels are laid out
+again for, and changes the function of the register file and the scheduler's counters
+(section Counter clears) by an ECO on that layout. The outline, the ports, the partition's
+RTL and the units are unchanged.
 
 What was run
 ------------
@@ -935,5 +946,5 @@ The unit sizes in the section Size are those of run 01's synthesis, not of the f
 netlists.
 
 For release 1.2, the comparison's cut edges in the section Comparison with release 1.1 are
-those of ``make compare-release`` at 04935c6, and release 1.2 signs off in run 50 (``make
-signoff`` at 374c555).
+those of ``make compare-release`` and ``make compare-eco`` at 8b9a0c6, and the cell counts
+of the layout patch are those of the ECO stage in run 50 (``make signoff`` at 8b9a0c6).
