@@ -252,29 +252,30 @@ the taps comes on top of these figures.
      - run
    * - VDD
      - top
-     - 4.16 mV (0.347%)
+     - 4.33 mV (0.361%)
      - 0.8%
-     - run 42
+     - run 50
    * - VSS
      - top
-     - 4.10 mV (0.342%)
+     - 4.09 mV (0.341%)
      - 0.8%
-     - run 42
+     - run 50
    * - VDD_CMB
      - partition
      - 1.60 mV (0.133%)
      - 0.8%
-     - run 42
+     - run 50
    * - VSS
      - partition
      - 3.65 mV (0.304%)
      - 0.8%
-     - run 42
+     - run 50
 
 These are at the peak workload (all 24 contexts combining back to back), averaged over its
 steady state, at the typical corner, with the Metal5 ties in the top's grid. Even if both
-worst VSS drops fell at the boundary, they would add to 0.65%, within the 1.6%. The drop
-maps of run 42 are in the README, each with its scale in mV, the taps and the worst
+worst VSS drops fell at the boundary, they would add to 0.65%, within the 1.6%. The top's
+figures are those of release 1.2's ECO, and the tree's layout before it read the same to
+0.01 mV. The drop maps of run 50 are in the README, each with its scale in mV, the taps and the worst
 point. Release 1.0 dropped more (run 27: VDD 7.24 mV, VSS 6.98 mV at the top; VDD_CMB
 2.12 mV, VSS 3.93 mV in the partition), since its clock trees ran in every cycle.
 
@@ -298,7 +299,7 @@ the partition's chains reach their ports through the clamps. Scan shift runs wit
    * - 0 to 6
      - top level, VDD
      - ``clk``
-     - 956 or 957
+     - 959, except 958 on chain 6
    * - 7
      - top level, VDD
      - ``aclk``
@@ -308,10 +309,10 @@ the partition's chains reach their ports through the clamps. Scan shift runs wit
      - ``clk``
      - 602 or 603
 
-The lengths are those of the scan flush on the final netlists of run 42 (run 37 gave the
-same); release 1.0's chains were one flop shorter at the top and four in the partition
-(955 or 956, and 598 or 599; run 27), since release 1.1 adds the clock gates' enable
-registers. The longest chain takes 957 shift cycles, 38.3 us at 25 MHz. The eight flops of
+The lengths are those of the scan flush on release 1.2's final netlists in run 50. The
+chains of release 1.1 were 956 or 957 at the top (run 42), and release 1.2 adds 16
+registers that carry ``soft_shift`` and the counter clears' ``clear_seen``. The longest
+chain takes 959 shift cycles, 38.4 us at 25 MHz. The eight flops of
 the reset and power-good synchronizers are on no chain. Sign-off times scan shift only.
 Capture (``test_mode`` 1, ``scan_en`` 0) is not a mode of its own, so capture timing is not
 signed off.
@@ -413,18 +414,19 @@ error in the view can hide a violation at chip level. Since both sides time the 
 design, the check holds the way the views are written and read, not the partition's own
 views.
 
-The views of run 42 (``make signoff`` at b2c7ebc) pass:
+Release 1.2's views in run 50 (``make signoff`` at 8b9a0c6) pass:
 
 .. code-block:: text
 
    MODEL slow_1p08V_125C: 742 of 742 arcs matched; worst view - flat in ns: setup +0.000,
-     hold +0.000, clock to output -0.003 (clk rising -> scan_out[9] fall),
+     hold +0.000, clock to output -0.003 (aclk rising -> scan_out[8] rise),
      combinational -0.003, clock tree +0.000; 0 faults
-   MODEL typ_1p20V_25C: 742 of 742 arcs matched; ... clock to output -0.005; 0 faults
+   MODEL typ_1p20V_25C: 742 of 742 arcs matched; ... clock to output -0.004; 0 faults
    MODEL fast_1p32V_m40C: 742 of 742 arcs matched; ... clock to output -0.006; 0 faults
    MODEL PASS: slow, typ, fast within 0.050 ns
 
-Release 1.0's views (run 27) passed the same check, with at most 6 ps.
+Release 1.1's views (run 42) and release 1.0's (run 27) passed the same check, with at
+most 6 ps.
 
 What the views leave out
 ------------------------
@@ -441,46 +443,31 @@ Some things are missing from every view, whatever run wrote it:
 - the block has no power view for chip-level IR analysis, only the drops above and the
   drop maps in the run records.
 
-Release 1.0
------------
+Release 1.2 and earlier releases
+--------------------------------
 
-These notes describe release 1.1 (b2c7ebc, run 42), the release. Release 1.0 (a5ce133,
-run 27) has the same pins, supplies, taps, modes, budgets and hand-off views; it differs
-in the figures given above for it: its scan chains (955 or 956, 455, and 598 or 599
-flops), its drops at the peak workload, and its power, 113.25 mW at the peak workload,
-105.75 mW at one burst per 2,885 cycles and 77.62 mW with VDD_CMB off (typical corner,
-estimates; release 1.1 in run 42: 68.35, 40.76 and 12.61 mW). Release 1.1 also gates
-the clocks of register groups inside the block, so a group's registers are clocked only
-while it has work; nothing of that shows at the pins, since the cycle timing at the ports
-is release 1.0's on every case of the bench (``make compare-release``).
+These notes describe release 1.2 (8b9a0c6, run 50), the release. Its top level is the
+counter-clear ECO on the tree's routed top, so its views come from ``make eco-checks``,
+which writes them to ``build/handoff_counter_clear`` from the ECO stage's database and the
+ECO's whole sign-off run. ``make handoff`` writes the views of the tree's layout before the
+ECO, whose ``ID`` reads 0xCA0E0100 and whose counters a write does not clear.
 
-Release 1.2
------------
-
-Release 1.2 lets software clear each status counter by writing it, and ``ID`` reads
-0xCA0E0102 (*Camogli-EQ interface*, section Registers). It is an ECO on release 1.1's
-routed top level, so the pins, supplies, taps, modes, budgets and the partition are release
-1.1's, and the cycle timing at the ports is release 1.1's up to the first read of ``ID`` or
-write to a counter (``make compare-eco``). One scan flop is added, at the end of chain 5,
-which grows from 956 to 957 flops. The chains are then 957, 956, 957, 956, 957, 957 and 956
-on ``clk`` (ports 0 to 6), 455 on ``aclk`` and 603, 603, 603 and 602 in the partition, and
-the longest still takes 957 shift cycles.
-
-``make eco-checks`` writes release 1.2's views to ``build/handoff_counter_clear``, from the
-ECO stage's database and the ECO's whole sign-off run. On run 42's top database (runs 45 to
-47), the views passed the model check with the same 742 arcs at each corner, and the drops
-and power moved by less than 0.1%: VDD 4.16 mV and VSS 4.11 mV at the top, 68.37 mW at the
-peak workload, 40.79 mW at one burst per 2,885 cycles and 12.63 mW with VDD_CMB off
-(typical corner, estimates). Release 1.2 has not yet been built in one ``make signoff``
-from a clean checkout, so release 1.1 stays the release that these notes describe.
+Release 1.1 (b2c7ebc, run 42) has the same pins, supplies, modes and budgets. It differs
+at the registers (``ID`` 0xCA0E0100, no counter clears, ``soft_shift`` taken when the
+trellis takes a burst's header), in its scan chains (956 or 957 at the top), and in its
+power, 68.35 mW at the peak workload. Its integration notes publish the unused VDD taps at
+50, 70 and 90% of the die, on the partition's ground straps, where a chip must land no VDD
+via. Release 1.0 (a5ce133, run 27) has no clock gating, and drew 113.25 mW at the peak
+workload, 105.75 mW at one burst per 2,885 cycles and 77.62 mW with VDD_CMB off (typical
+corner, estimates; release 1.2 in run 50: 70.23, 41.87 and 13.19 mW).
 
 What was run
 ------------
 
 The hand-off views, the IR figures and maps, the TopMetal2 measurement, the scan chain
-lengths and the model check above come from run 42 (``make signoff`` at b2c7ebc), whose
-``make handoff`` built the views with a ``MANIFEST`` naming that commit; release 1.0's
-figures come from run 27 (``make signoff`` at a5ce133). Not run here,
-since they belong to the chip: the ``clk`` to ``aclk`` skew check, the drop from the
+lengths, the tap check and the model check above come from run 50 (``make signoff`` at
+8b9a0c6), whose ``make eco-checks`` built release 1.2's views with a ``MANIFEST`` naming
+that commit; release 1.1's figures come from run 42 and release 1.0's from run 27. Not run
+here, since they belong to the chip: the ``clk`` to ``aclk`` skew check, the drop from the
 package to the taps, antennas on the chip's own routing to the pins, and any power-aware
 read of the views.

@@ -417,5 +417,5 @@ each counter counts, and ``aresetn`` and ``rst_n`` swept over a counter write (*
 runs* of release 1.2, section Counter clears). Each run must give release 1.1's value on
 every output port at every clock edge up to its first read of ``ID``, write to a counter or
 change of ``soft_shift`` after its first beat (``make compare-eco``, see *Camogli-EQ plan*,
-section Comparison with release 1.1). Release 1.2's sign-off runs both benches on its RTL
-and on both netlists in run 50.
+section Comparison with release 1.1). Release 1.2's sign-off runs the bench on its RTL
+and on both netlists, and counts the extra run in coverage and mutants on its RTL (run 50).

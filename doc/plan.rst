@@ -420,7 +420,7 @@ Groups
        ``load_term``, ``busy``, ``done``, ``sh``, ``reciprocal_*``) and the accumulate
        pipeline's flags
    * - mac, shared
-     - ``w_terms``, ``shift_less``, ``hdr_tuser``, ``vector``, ``chan_rest``, ``window``,
+     - ``w_terms``, ``shift_less``, ``hdr_tuser``, ``hdr_soft_shift``, ``vector``, ``chan_rest``, ``window``,
        ``taps``, ``sample``, ``y_even``, ``y_odd``, ``g_scale.total``, ``pending_*``,
        ``filter_total``, ``hdr_s``, queue data
      - ``start || busy``
@@ -664,10 +664,11 @@ Registers, clock tree and scan
 ``clear_seen`` is the only new register, and no ``aclk`` register is added. A new register
 is clocked from its own clock's tree and put on a scan chain of the same clock. It may
 join only a tree leaf with fewer than 8 sinks, so that the leaf stays within the fanout
-limit. ``clear_seen`` is placed among the
-counters' event registers, takes its reset from one of their reset nets, and joins a leaf
-of the ungated ``clk`` tree that had 4 sinks (5 with it). On scan it ends chain 5, which
-had 956 flops, so the chains stay within one flop of each other.
+limit. ``clear_seen`` is placed among the counters' event registers, takes its reset from
+one of their reset nets, and joins the nearest leaf of the ungated ``clk`` tree with fewer
+than 8 sinks. On scan it ends the shortest ``clk`` chain, so the chains stay within one
+flop of each other. In run 50 the leaf had 7 sinks (8 with it), and chain 3 grew from 958
+to 959 flops.
 
 .. list-table::
    :header-rows: 1
@@ -675,28 +676,29 @@ had 956 flops, so the chains stay within one flop of each other.
 
    * - chains
      - clock
-     - release 1.1
+     - the tree's layout
      - release 1.2
    * - 0 to 6, top level
      - ``clk``
-     - 956 or 957
-     - 957, 956, 957, 956, 957, 957, 956
+     - 959, 959, 959, 958, 959, 959, 958
+     - 959, 959, 959, 959, 959, 959, 958
    * - 7, top level
      - ``aclk``
      - 455
      - 455
    * - 8 to 11, partition
      - ``clk``
-     - 602 or 603
+     - 603, 603, 603, 602
      - 603, 603, 603, 602
 
-The longest chain still takes 957 shift cycles.
+The longest chain takes 959 shift cycles, two more than in release 1.1, since the tree's
+RTL adds 16 ``clk`` registers for ``soft_shift``.
 
 Layout patch
 ~~~~~~~~~~~~
 
 The ECO stage (``make eq-clear``, ``eco/counter_clear/eco.tcl``) starts from the top
-database that release 1.1 signs off, after both rounds of its own ECO stage (see
+database that the tree's layout signs off with, after both rounds of its own ECO stage (see
 *Camogli-EQ floorplan*, section ECO stage). It patches the layout at the pins that change
 rather than copying whole cones of the new netlist. A copied cone would replace each
 counter's incrementer, removing about 31 cells and adding 47 for each counter, which is
@@ -732,23 +734,23 @@ the event and bits 1 to 15 take 0.
      - 5
      - sets read data bit 1 for word 0, from ``read_word`` and ``ar_held``
    * - fanout buffers
-     - 5
+     - 3
      - carry the new loads of start nets that the patch loads past 8
    * - ``repair_design``
-     - 20
+     - 22
      - buffers on the decode's fanout
    * - hold repair
-     - 7
+     - 9
      - buffers
    * - total
-     - 197
+     - 199
      -
 
 Every new cell is placed at the middle of the cells it connects and legalized with every
 start cell locked. Fill comes out before the patch is placed and is placed again after
 routing. Fill cells are not start cells for the frozen check.
 
-The repair then runs on sign-off's extraction of release 1.1's database, with every start
+The repair then runs on sign-off's extraction of the start database, with every start
 cell locked and every start net marked don't-touch, so only the patch's own nets and cells
 change. ``repair_design`` buffers the decode's fanout, setup repair sizes new cells only
 (no buffering), and hold repair adds buffers with a 0.05 ns margin. After a second
@@ -756,28 +758,29 @@ legalization the stage stops if any start cell has changed its size or place. Gl
 detailed routing then run incrementally on the nets whose pins changed, followed by the
 antenna check and repair, the fill, and the flow's final report and GDS.
 
-The cell counts in the table are those of the ECO stage on release 1.1's signed-off
-database: 197 cells added, 0 removed, 0 resized and 0 start cells moved.
+The cell counts in the table are those of the ECO stage in run 50: 199 cells added, 0
+removed, 0 resized and 0 start cells moved, and 4 antenna diodes that the incremental
+global route inserted.
 
 Sign-off and budget
 ~~~~~~~~~~~~~~~~~~~
 
 The ECO has its own sign-off configuration, ``signoff/camogli_eq_eco.toml``. It includes
-the locked limits and the shared settings of release 1.1's top, and adds the following:
+the locked limits and the shared settings of the top, and adds the following:
 
-- A frozen section. The start is release 1.1's signed-off top database, and the ports,
-  pins, pin order, outline, placement and clock tree must be kept. The one exception is
+- A frozen section. The start is the top database that the tree's layout signs off with,
+  and the ports, pins, pin order, outline, placement and clock tree must be kept. The one exception is
   ``clear_seen``, a new sink of the ``clk`` tree.
-- Equivalence against the patched RTL as synthesized with release 1.1's settings.
+- Equivalence against the patched RTL as synthesized with the tree's settings.
 - The patched testbench, and coverage and mutants on the patched RTL.
 - The release's goals (power at most 96.3 mW, die area, bench cycles) and two of the
   ECO's own. At most 400 cells may be added, removed or resized, repair buffers included,
   and no start cell may move.
 
-The patch is 170 cells before repair, so the budget of 400 leaves room for the repair's
+The patch is 168 cells before repair, so the budget of 400 leaves room for the repair's
 buffers, while copying the cones (about 624 changes) would not fit. The hand-off views
-and every project check of release 1.1 also run on the ECO's database (``make
-eco-checks``). On run 42's top database, the ECO's sign-off passes (run 46).
+and every project check also run on the ECO's database (``make eco-checks``). In run 50 the
+ECO's sign-off passes with 199 cells changed and none moved.
 
 Soft-bit scaling of a burst
 ---------------------------

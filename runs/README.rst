@@ -440,3 +440,21 @@ global routing's total, DRC the detailed router's count, area the standard cell 
      - 
      - 0
      - 
+   * - `50 <50_make_signoff.rst>`_ ``make signoff`` at 8b9a0c6: release 1.2 (the tree's layout and the counter-clear ECO)
+     - 2026-12-27
+     - SIGNOFF PASS at both levels and on the ECO; every project check passes
+     - +0.092 (sign-off)
+     - 0
+     - 0.049 (sign-off)
+     - 0
+     - 0
+     - 1,065,460 top, 1,067,470 with the ECO
+   * - `51 <51_release_bars.rst>`_ ``signoff run --release`` on run 50's databases
+     - 2026-12-27
+     - SIGNOFF PASS, 30, 31 and 32 groups, records matched
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
