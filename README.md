@@ -75,7 +75,7 @@ zero-delay activity, so they are estimates too.
 | antennas across the partition's edge | ratio within 200 (220 may stand) | 8 items, worst ratio 203.0 on Metal4, none over 220 (`make antenna-strict`); the same with the ECO | 0 items |
 | timing views against flat timing | within 50 ps (project's tolerance) | 742 arcs at each corner, 0 beyond; worst 5 ps, with the ECO 6 ps (`make model-check`) | worst 6 ps |
 | coverage | 90% lines and branches | 99.5% / 98.8% top, 99.3% / 98.8% partition | 99.5% / 98.8%, 99.3% / 98.8% |
-| mutants | 85% of 30, 70% of 20 control | 93.3% / 85% top, 90% / 85% partition | 93.3% / 85%, 90% / 90% |
+| mutants | 85% of 30, 70% of 20 control | 93.3% / 85% top, 90% / 85% partition, 86.7% / 90% on the ECO's patched RTL (sign-off draws anew each run) | 93.3% / 85%, 90% / 90% |
 | routing, DRC (main decks), LVS | clean | both levels and the ECO pass all three | same |
 
 IR drop at the peak workload, run 50 (release 1.2; scale in mV, taps as squares, worst point circled):
