@@ -420,9 +420,9 @@ Groups
        ``load_term``, ``busy``, ``done``, ``sh``, ``reciprocal_*``) and the accumulate
        pipeline's flags
    * - mac, shared
-     - ``w_terms``, ``shift_less``, ``hdr_tuser``, ``hdr_soft_shift``, ``vector``, ``chan_rest``, ``window``,
-       ``taps``, ``sample``, ``y_even``, ``y_odd``, ``g_scale.total``, ``pending_*``,
-       ``filter_total``, ``hdr_s``, queue data
+     - ``w_terms``, ``shift_less``, ``hdr_tuser``, ``hdr_soft_shift``, ``vector``,
+       ``chan_rest``, ``window``, ``taps``, ``sample``, ``y_even``, ``y_odd``,
+       ``g_scale.total``, ``pending_*``, ``filter_total``, ``hdr_s``, queue data
      - ``start || busy``
      - job control
    * - mac, each lane
@@ -698,8 +698,8 @@ Layout patch
 ~~~~~~~~~~~~
 
 The ECO stage (``make eq-clear``, ``eco/counter_clear/eco.tcl``) starts from the top
-database that the tree's layout signs off with, after both rounds of its own ECO stage (see
-*Camogli-EQ floorplan*, section ECO stage). It patches the layout at the pins that change
+database that the tree's layout signs off with, after both rounds of its own ECO stage
+(see *Camogli-EQ floorplan*, section ECO stage). It patches the layout at the pins that change
 rather than copying whole cones of the new netlist. A copied cone would replace each
 counter's incrementer, removing about 31 cells and adding 47 for each counter, which is
 about 624 changes before the decode, the gate enable, the ``ID`` bit and any buffers.
@@ -769,8 +769,8 @@ The ECO has its own sign-off configuration, ``signoff/camogli_eq_eco.toml``. It 
 the locked limits and the shared settings of the top, and adds the following:
 
 - A frozen section. The start is the top database that the tree's layout signs off with,
-  and the ports, pins, pin order, outline, placement and clock tree must be kept. The one exception is
-  ``clear_seen``, a new sink of the ``clk`` tree.
+  and the ports, pins, pin order, outline, placement and clock tree must be kept. The one
+  exception is ``clear_seen``, a new sink of the ``clk`` tree.
 - Equivalence against the patched RTL as synthesized with the tree's settings.
 - The patched testbench, and coverage and mutants on the patched RTL.
 - The release's goals (power at most 96.3 mW, die area, bench cycles) and two of the

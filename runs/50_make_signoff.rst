@@ -10,6 +10,13 @@ on it. The chip's unused VDD taps over the partition moved into the gaps between
 partition's straps, which changes the tap list and no metal. It took 4 h 41 min (06:01 to
 10:42); a CI run on the same machine took cores for the first 40 minutes.
 
+Two earlier starts of ``make signoff`` that day, at f64e39f and 374c555, had the counter
+clears folded into the tree's RTL, testbench and cases. They were stopped within 30 minutes,
+before any layout result, when CI at f745782 showed that tree failing sign-off's
+``lock`` (6 of 56 locked files changed: the testbench and the registers and resets cases)
+and ``design`` (13 bench runs, at most 12). Release 1.2's counter clears therefore stay a
+functional ECO, and ``staging_fields`` is an extra bench run.
+
 .. code-block:: text
 
    === compare-release: done (107 s)
