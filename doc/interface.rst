@@ -152,8 +152,10 @@ A burst is decided once its staging has ended and no combining command is in pro
 With nothing ahead of it, a 156-beat burst whose TLAST is taken at ``clk`` edge *T* is
 decided at edge *T* + 273. The decision reads ``SCHED`` entries that are two ``clk``
 cycles old, so a write to ``SCHED`` whose BVALID rose three or more edges before the
-decision applies to the burst. One whose BVALID rose at either of the two edges before it
-does not, but the context's valid bit still ends cleared.
+decision applies to the burst. One whose BVALID rose two edges before it leaves the burst
+the entry as it was, but with the context's valid bit already cleared, so a repetition
+other than 0 is equalized alone and counted in ``INVALID_CONTEXT``. One whose BVALID rose
+at the edge just before does not apply. In both cases the valid bit ends cleared.
 
 A valid bit is cleared by the last repetition, by any write to the context's ``SCHED``
 register, by the partition's reset and by an abrupt loss of power. A repetition in flight
