@@ -268,8 +268,8 @@ EQ_SIGNOFF ?= build/signoff/camogli_eq
 .PHONY: pictures
 pictures:
 	$(KLAYOUT_PYTHON) scripts/layout_png.py $(EQ_ECO)/6_final.gds --out runs/layout.png
-	$(PYTHON) scripts/ir_png.py $(EQ_SIGNOFF)/ir/VDD.voltage.csv --toml signoff/camogli_eq.common.toml --net VDD --supply 1.2 --caption "$(PICTURE_RUN), top level" --out runs/ir_VDD.png
-	$(PYTHON) scripts/ir_png.py $(EQ_SIGNOFF)/ir/VSS.voltage.csv --toml signoff/camogli_eq.common.toml --net VSS --supply 1.2 --nominal 0 --caption "$(PICTURE_RUN), top level" --out runs/ir_VSS.png
+	$(PYTHON) scripts/ir_png.py $(EQ_SIGNOFF)/ir/VDD.voltage.csv --toml signoff/camogli_eq.toml --net VDD --supply 1.2 --caption "$(PICTURE_RUN), top level" --out runs/ir_VDD.png
+	$(PYTHON) scripts/ir_png.py $(EQ_SIGNOFF)/ir/VSS.voltage.csv --toml signoff/camogli_eq.toml --net VSS --supply 1.2 --nominal 0 --caption "$(PICTURE_RUN), top level" --out runs/ir_VSS.png
 	$(PYTHON) scripts/ir_png.py $(CMB_SIGNOFF)/ir/VDD_CMB.voltage.csv --toml signoff/camogli_cmb.toml --net VDD_CMB --supply 1.2 --caption "$(PICTURE_RUN), partition" --out runs/ir_VDD_CMB.png
 	$(PYTHON) scripts/ir_png.py $(CMB_SIGNOFF)/ir/VSS.voltage.csv --toml signoff/camogli_cmb.toml --net VSS --supply 1.2 --nominal 0 --caption "$(PICTURE_RUN), partition" --out runs/ir_VSS_CMB.png
 

@@ -22,8 +22,9 @@ topmetal2-check-bad:
 	grep -q "^TOPMETAL2 FAIL: 10 TopMetal2 or TopVia2 shapes, where the chip owns TopMetal2, 2 TM2.bR spaces" \
 	  $(TOPMETAL2_BAD)/check.log
 
-# The IR maps (scripts/ir_png.py) must draw the case and name its worst cell, and refuse a broken
-# voltage CSV, a net without taps and a ground net read as a supply, writing no picture
+# The IR maps (scripts/ir_png.py) must draw the case and name its worst cell, with the taps given
+# directly or through an include, and refuse a broken voltage CSV, a net without taps, a ground net
+# read as a supply, an include that can't be read and a net's taps given twice, writing no picture
 IR_BAD = build/ir_bad
 IR_PNG = $(PYTHON) scripts/ir_png.py --supply 1.2 --caption "pictures-bad case"
 .PHONY: pictures-bad
@@ -32,12 +33,17 @@ pictures-bad:
 	$(IR_PNG) tests/cases/ir_map.csv --toml tests/cases/ir_map.toml --net VDD --out $(IR_BAD)/good.png > $(IR_BAD)/good.log
 	grep -qF "worst drop 6.000 mV (0.500% of 1.2 V) at (91.200, 35.300) um on u_core/_118_ (one of 2 pins" $(IR_BAD)/good.log
 	test -s $(IR_BAD)/good.png
+	$(IR_PNG) tests/cases/ir_map.csv --toml tests/cases/ir_map_include.toml --net VDD --out $(IR_BAD)/good_include.png > $(IR_BAD)/good_include.log
+	grep -qF "worst drop 6.000 mV (0.500% of 1.2 V) at (91.200, 35.300) um on u_core/_118_ (one of 2 pins" $(IR_BAD)/good_include.log
+	test -s $(IR_BAD)/good_include.png
 	sed '5s/,[^,]*$$//' tests/cases/ir_map.csv > $(IR_BAD)/short_line.csv
 	sed '7s/[^,]*$$/1.19x/' tests/cases/ir_map.csv > $(IR_BAD)/bad_number.csv
 	cut -d, -f1-5 tests/cases/ir_map.csv > $(IR_BAD)/no_voltage.csv
 	head -n 1 tests/cases/ir_map.csv > $(IR_BAD)/header_only.csv
 	: > $(IR_BAD)/empty.csv
 	printf '[power]\nmode = "func"\n' > $(IR_BAD)/no_sources.toml
+	printf 'include = ["$(IR_BAD)/absent.toml"]\n' > $(IR_BAD)/bad_include.toml
+	printf 'include = ["tests/cases/ir_map.toml"]\n[power]\nsources.VDD = [["TopMetal1", 1.0, 2.0]]\n' > $(IR_BAD)/twice.toml
 	for case in short_line bad_number no_voltage header_only empty; do \
 	  ! $(IR_PNG) $(IR_BAD)/$$case.csv --toml tests/cases/ir_map.toml --net VDD --out $(IR_BAD)/$$case.png \
 	    > $(IR_BAD)/$$case.log 2>&1 || { echo "$$case: no failure"; exit 1; }; done
@@ -47,6 +53,10 @@ pictures-bad:
 	  > $(IR_BAD)/no_sources.log 2>&1
 	! $(IR_PNG) tests/cases/ir_map.csv --toml tests/cases/ir_map.toml --net VDD --nominal 0 --out $(IR_BAD)/nominal.png \
 	  > $(IR_BAD)/nominal.log 2>&1
+	! $(IR_PNG) tests/cases/ir_map.csv --toml $(IR_BAD)/bad_include.toml --net VDD --out $(IR_BAD)/bad_include.png \
+	  > $(IR_BAD)/bad_include.log 2>&1
+	! $(IR_PNG) tests/cases/ir_map.csv --toml $(IR_BAD)/twice.toml --net VDD --out $(IR_BAD)/twice.png \
+	  > $(IR_BAD)/twice.log 2>&1
 	cat $(IR_BAD)/*.log
 	grep -qF "line 5 of $(IR_BAD)/short_line.csv has 5 fields, the header 6" $(IR_BAD)/short_line.log
 	grep -qF "unreadable number on line 7 of $(IR_BAD)/bad_number.csv" $(IR_BAD)/bad_number.log
@@ -56,4 +66,6 @@ pictures-bad:
 	grep -qF "tests/cases/ir_map.toml has no taps for VSS in [power] sources (nets: VDD)" $(IR_BAD)/no_taps.log
 	grep -qF "$(IR_BAD)/no_sources.toml has no [power] sources table" $(IR_BAD)/no_sources.log
 	grep -qF "is --nominal right for VDD?" $(IR_BAD)/nominal.log
-	! ls $(IR_BAD)/*.png | grep -v good.png
+	grep -qF "cannot read $(IR_BAD)/absent.toml" $(IR_BAD)/bad_include.log
+	grep -qF "taps of VDD are given twice, in $(IR_BAD)/twice.toml and tests/cases/ir_map.toml" $(IR_BAD)/twice.log
+	! ls $(IR_BAD)/*.png | grep -v 'good\(_include\)\?.png'

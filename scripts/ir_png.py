@@ -60,7 +60,11 @@ def read_voltages(path):
     return instances, np.array(xs), np.array(ys), np.array(volts)
 
 
-def read_taps(path, net):
+def read_sources(path, seen=()):
+    """[power] sources of a sign-off TOML and of the files it includes (paths from the project's root,
+    as sign-off reads them). Included files add up; a net given twice is an error, as in sign-off."""
+    if path in seen:
+        fail(f"{path} includes itself ({' -> '.join(seen + (path,))})")
     try:
         with open(path, "rb") as handle:
             config = tomllib.load(handle)
@@ -70,9 +74,26 @@ def read_taps(path, net):
         fail(f"{path} is not TOML: {error}")
 
     power = config.get("power")
-    sources = power.get("sources") if isinstance(power, dict) else None
-    if not isinstance(sources, dict):
+    own = power.get("sources") if isinstance(power, dict) else None
+    if own is not None and not isinstance(own, dict):
+        fail(f"[power] sources of {path} is not a table")
+    found = [(path, own)] if own is not None else []
+    includes = config.get("include", [])
+    for included in [includes] if isinstance(includes, str) else includes:
+        found += read_sources(included, seen + (path,))
+    return found
+
+
+def read_taps(path, net):
+    found = read_sources(path)
+    if not found:
         fail(f"{path} has no [power] sources table")
+    sources, origin = {}, {}
+    for where, table in found:
+        for name, taps in table.items():
+            if name in origin:
+                fail(f"taps of {name} are given twice, in {origin[name]} and {where}")
+            sources[name], origin[name] = taps, where
     taps = sources.get(net)
     if not taps:
         fail(f"{path} has no taps for {net} in [power] sources (nets: {', '.join(sorted(sources)) or 'none'})")
@@ -80,14 +101,14 @@ def read_taps(path, net):
     for tap in taps:
         if (not isinstance(tap, list) or len(tap) != 3 or not isinstance(tap[0], str)
                 or not all(isinstance(value, (int, float)) for value in tap[1:])):
-            fail(f"tap {tap!r} of {net} in {path} is not [layer, x, y]")
+            fail(f"tap {tap!r} of {net} in {origin[net]} is not [layer, x, y]")
     return taps
 
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("voltages", help="CSV with the columns " + ", ".join(COLUMNS))
-    parser.add_argument("--toml", required=True, help="the level's sign-off TOML, whose [power] sources are the taps")
+    parser.add_argument("--toml", required=True, help="the level's sign-off TOML, whose [power] sources (its own or an included file's) are the taps")
     parser.add_argument("--net", required=True)
     parser.add_argument("--supply", type=float, required=True, help="supply voltage, the base of the percentage")
     parser.add_argument("--nominal", type=float, help="the net's own voltage, 0 for a ground net (default: --supply)")

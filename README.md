@@ -40,8 +40,8 @@ the release.
 | `camogli_eq_eco` (top, release 1.2) | SIGNOFF PASS, 31 groups (frozen, equivalence with the patched RTL's synthesis, the patched bench with coverage and mutants, 199 cells added against at most 400, none moved) | SIGNOFF PASS, 32 groups |
 
 `runs/signoff.csv` holds run 50's figures for all three, as `signoff run --record` wrote
-them. The commits after 8b9a0c6 change documents, run records and pictures, and the path
-from which `make pictures` reads the top's taps.
+them. The commits after 8b9a0c6 change documents, run records and pictures, and how
+`make pictures` finds the top's taps: it follows the sign-off TOML's includes.
 
 Release 1.1 (b2c7ebc, run 42) and release 1.0 (a5ce133, run 27) are rebuilt by checking out
 their commit and running `make signoff` there (3 h 21 min and about 2 h 30 min on 8 cores);
